@@ -1,0 +1,26 @@
+# Sinopia-SDM build
+# Stages write databases under build/; each stage reruns when the content of its inputs changes.
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+THREADS ?= 8
+
+.PHONY: all test cases bench tile top signoff signoff-tile signoff-top early ci clean help
+all: tile-place top-place
+
+-include tb/bench.mk
+-include flow/tile.mk
+-include flow/top.mk
+-include flow/signoff.mk
+
+help:
+	@echo "make test       CI checks (lock, design, bench, mutants, tile placement, early, floorplan)"
+	@echo "make cases      stimulus and expected outputs from the reference model"
+	@echo "make tile-place tile through placement; make top-place likewise"
+	@echo "make signoff    every level from a clean checkout to GDS, then signoff and the own checks"
+
+test:
+	bash .ci/run
+
+clean:
+	rm -rf build/*

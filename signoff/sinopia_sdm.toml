@@ -1,0 +1,32 @@
+include = "signoff/sinopia_sdm.limits.toml"
+design = "designs/sinopia_sdm.json"
+patience = 4
+
+[files]
+synth = "build/sinopia_sdm/synth.v"
+odb = "build/sinopia_sdm/final.odb"
+gds = "build/sinopia_sdm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sinopia_sdm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sinopia_sdm.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after global placement"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "sdm_tile"
+lef = "build/sdm_tile/views/sdm_tile.lef"
+gds = "build/sdm_tile/views/sdm_tile.gds"
+lib = { slow = "build/sdm_tile/views/sdm_tile_ss.lib", typical = "build/sdm_tile/views/sdm_tile_tt.lib", fast = "build/sdm_tile/views/sdm_tile_ff.lib" }
