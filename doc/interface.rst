@@ -213,8 +213,8 @@ Registers
    * - 0x1A
      - ``PARAM``
      - RO
-     - 0x1006
-     - Bits 3:0 ``CANDIDATES`` (6), bits 15:8 number of lanes (16)
+     - 0x1004
+     - Bits 3:0 ``CANDIDATES`` (4), bits 15:8 number of lanes (16)
    * - 0x1B
      - ``COMMAND``
      - WO

@@ -1,6 +1,6 @@
 package sdm_pkg;
 
-  localparam int CANDIDATES = 6;
+  localparam int CANDIDATES = 4;
   localparam int LANES = 16;
 
 endpackage

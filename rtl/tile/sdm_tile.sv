@@ -1,5 +1,5 @@
 module sdm_tile #(
-  parameter int CANDIDATES = 6
+  parameter int CANDIDATES = sdm_pkg::CANDIDATES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -13,7 +13,7 @@ sys.path[:0] = [HERE, os.path.join(ROOT, "model")]
 import runs  # noqa: E402
 
 # the tile parameter is read from the RTL, because the bench cannot override it
-PARAMETER_FILES = ("rtl/sinopia_sdm.sv", "rtl/tile/sdm_tile.sv")
+PARAMETER_FILES = ("rtl/common/sdm_pkg.sv",)
 
 
 def rtl_candidates():
