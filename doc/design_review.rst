@@ -40,9 +40,10 @@ measure.
        adding. Two a cycle apart read slot 0 while its update is being
        written
      - serious
-     - First-visit mask per window, write-to-read bypass in the
-       read-modify-write, and a misaligned ``sym_sof`` restarts the window
-       without an update
+     - First-visit mask per window, and a misaligned ``sym_sof`` restarts
+       the window without an update once the chain has drained. Words of one
+       slot are then at least 64 cycles apart, so the read-modify-write needs
+       no bypass
      - bench run ``sof``
    * - R4
      - 64QAM with weights (13, 5, 2, 0) and a symbol on level 3: levels 3 and

@@ -228,9 +228,9 @@ through buffers in cycle n + 2. ``dec_valid`` (n + 7), ``llr_valid`` and
        valid delay lines
    * - Accumulator
      - Two ``sdm_sram_64x64`` (X and Y), one read-modify-write of slot s per
-       chain word: read in one cycle, data back in the next, write a cycle
-       later. A write is forwarded to a read of the same slot in the next two
-       cycles. A 64-bit first-visit mask, cleared when a window starts, makes
+       chain word. The SRAM is read two cycles before the word arrives and
+       written after the add. Measured words of one slot are at least 64
+       cycles apart, so no write is forwarded. A 64-bit first-visit mask, cleared when a window starts, makes
        a slot's first word of the window write instead of add, so the SRAMs
        need no clearing and no reset. Per class and polarization, registers
        sum a (28 bits signed), d2 (23) and y2 (30)

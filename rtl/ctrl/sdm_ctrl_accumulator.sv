@@ -26,7 +26,7 @@ module sdm_ctrl_accumulator (
   output logic [3:0][1:0][29:0] sum_y2
 );
 
-  // chain word tags; the sram is read two cycles before the word leaves tile 0
+  // chain word tags; the sram read is issued a cycle before the word arrives from tile 0
   localparam int TAG_DEPTH = 23;
 
   logic [TAG_DEPTH:1]      tag_acc;
@@ -68,11 +68,27 @@ module sdm_ctrl_accumulator (
   assign read_acc = tag_acc[TAG_DEPTH] && !fold_running;
   assign read_slot = fold_running ? fold_slot : tag_slot[TAG_DEPTH];
 
-  // stage b: read data registered, class lookup
-  logic       b_acc;
+  logic [1:0] read_class;
+
+  assign read_class = force_pattern[read_slot[5:3]][2 * read_slot[2:0] +: 2];
+
+  // first visit of a slot in the window
+  logic [63:0] visited;
+  logic        b_acc;
+  logic [5:0]  b_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset || clear)
+      visited <= '0;
+    else if (b_acc)
+      visited[b_slot] <= 1'b1;
+  end
+
+  // stage b: read data back
   logic       b_fold;
   logic       b_last;
-  logic [5:0] b_slot;
+  logic [1:0] b_class;
+  logic       b_zero;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -86,79 +102,22 @@ module sdm_ctrl_accumulator (
     end
   end
 
+  // the first visit adds to zero, and the fold adds zero for other classes and while it drains
   always_ff @(posedge clk) begin
     b_slot <= read_slot;
+    b_class <= read_class;
+    b_zero <= read_acc ? !visited[read_slot] : !(fold_running && read_class == fold_class);
   end
 
-  logic [1:0] b_class;
-
-  assign b_class = force_pattern[b_slot[5:3]][2 * b_slot[2:0] +: 2];
-
-  // stage c: chain word registered at the boundary, add
+  // stage c: read data and chain word registered, add
   logic             c_acc;
   logic             c_fold;
   logic             c_last;
-  logic             c_first;
-  logic             c_near;
   logic             c_match;
   logic [5:0]       c_slot;
   logic [1:0]       c_class;
   logic [1:0][63:0] c_read;
-
-  // writes, one cycle after the add
-  logic             write_enable;
-  logic [5:0]       write_slot;
-  logic [1:0][63:0] write_data;
-
-  // a slot read back within three cycles of its own write takes the newer sum
-  logic             b_middle;
-  logic             b_far;
-  logic [1:0][63:0] b_bypass;
-  logic             bypass_clk;
-
-  always_ff @(posedge clk) begin
-    b_middle <= c_acc && read_acc && c_slot == read_slot;
-    b_far <= write_enable && read_acc && write_slot == read_slot;
-  end
-
-  sdm_clock_gate u_bypass_gate (
-    .clk(clk),
-    .enable(read_acc || reset),
-    .test_enable(scan_en),
-    .gated_clk(bypass_clk)
-  );
-
-  always_ff @(posedge bypass_clk) begin
-    b_bypass <= write_data;
-  end
-
-  logic read_clk;
-
-  sdm_clock_gate u_read_gate (
-    .clk(clk),
-    .enable(b_acc || b_fold || reset),
-    .test_enable(scan_en),
-    .gated_clk(read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    if (b_middle)
-      c_read <= write_data;
-    else if (b_far)
-      c_read <= b_bypass;
-    else
-      c_read <= read_data;
-  end
-
-  // first visit of a slot in the window
-  logic [63:0] visited;
-
-  always_ff @(posedge clk) begin
-    if (reset || clear)
-      visited <= '0;
-    else if (b_acc)
-      visited[b_slot] <= 1'b1;
-  end
+  logic             read_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -173,11 +132,23 @@ module sdm_ctrl_accumulator (
   end
 
   always_ff @(posedge clk) begin
-    c_first <= !visited[b_slot];
-    c_near <= c_acc && b_acc && c_slot == b_slot;
     c_match <= b_class == fold_class;
     c_slot <= b_slot;
     c_class <= b_class;
+  end
+
+  sdm_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(b_acc || b_fold || c_fold || reset),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (b_zero)
+      c_read <= '0;
+    else
+      c_read <= read_data;
   end
 
   logic [31:0] c_sum_a;
@@ -202,25 +173,18 @@ module sdm_ctrl_accumulator (
     c_sum_y2 <= ps_sum_y2;
   end
 
+  // slot sums, written back a cycle after the add
   logic [1:0][63:0] updated;
 
   for (genvar p = 0; p < 2; p++) begin : g_update
-    logic [63:0] previous;
-
-    always_comb begin
-      if (c_first)
-        previous = '0;
-      else if (c_near)
-        previous = write_data[p];
-      else
-        previous = c_read[p];
-    end
-
-    assign updated[p][31:0] = previous[31:0] + 32'(c_sum_a2[26*p +: 26]);
-    assign updated[p][63:32] = previous[63:32] + 32'(c_sum_p2[26*p +: 26]);
+    assign updated[p][31:0] = c_read[p][31:0] + 32'(c_sum_a2[26*p +: 26]);
+    assign updated[p][63:32] = c_read[p][63:32] + 32'(c_sum_p2[26*p +: 26]);
   end
 
-  logic write_clk;
+  logic             write_enable;
+  logic [5:0]       write_slot;
+  logic [1:0][63:0] write_data;
+  logic             write_clk;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -253,219 +217,228 @@ module sdm_ctrl_accumulator (
     );
   end
 
-  // class sums of a, d2 and y2, each added in two halves a cycle apart to keep the carry chains short
-  localparam int A_LOW = 14;
-  localparam int D2_LOW = 12;
-  localparam int Y2_LOW = 15;
+  // class sums, each in three chunks a cycle apart with the carries between them
+  localparam int SUMS = 6;
+  localparam int SUM_WIDTH [SUMS] = '{28, 28, 23, 23, 30, 30};
 
-  logic [1:0][27:0] c_word_a;
-  logic [1:0][22:0] c_word_d2;
-  logic [1:0][29:0] c_word_y2;
-
-  for (genvar p = 0; p < 2; p++) begin : g_word
-    assign c_word_a[p] = 28'(signed'(c_sum_a[16*p +: 16]));
-    assign c_word_d2[p] = 23'(c_sum_d2[11*p +: 11]);
-    assign c_word_y2[p] = 30'(c_sum_y2[18*p +: 18]);
-  end
-
-  logic [3:0][1:0][A_LOW-1:0]     low_a;
-  logic [3:0][1:0][27:A_LOW]      high_a;
-  logic [3:0][1:0][D2_LOW-1:0]    low_d2;
-  logic [3:0][1:0][22:D2_LOW]     high_d2;
-  logic [3:0][1:0][Y2_LOW-1:0]    low_y2;
-  logic [3:0][1:0][29:Y2_LOW]     high_y2;
-
-  logic [1:0][A_LOW:0]  next_low_a;
-  logic [1:0][D2_LOW:0] next_low_d2;
-  logic [1:0][Y2_LOW:0] next_low_y2;
-
-  for (genvar p = 0; p < 2; p++) begin : g_low_add
-    assign next_low_a[p] = {1'b0, low_a[c_class][p]} + {1'b0, c_word_a[p][A_LOW-1:0]};
-    assign next_low_d2[p] = {1'b0, low_d2[c_class][p]} + {1'b0, c_word_d2[p][D2_LOW-1:0]};
-    assign next_low_y2[p] = {1'b0, low_y2[c_class][p]} + {1'b0, c_word_y2[p][Y2_LOW-1:0]};
-  end
-
-  // upper halves follow a cycle later with the carries
-  logic             d_acc;
-  logic [1:0]       d_class;
-  logic [1:0][27:A_LOW]  d_word_a;
-  logic [1:0][22:D2_LOW] d_word_d2;
-  logic [1:0][29:Y2_LOW] d_word_y2;
-  logic [1:0]       d_carry_a;
-  logic [1:0]       d_carry_d2;
-  logic [1:0]       d_carry_y2;
-  logic             high_word_clk;
+  logic       d_acc;
+  logic       e_acc;
+  logic [1:0] d_class;
+  logic [1:0] e_class;
+  logic       d_word_clk;
+  logic       e_word_clk;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       d_acc <= 1'b0;
-    else
+      e_acc <= 1'b0;
+    end else begin
       d_acc <= c_acc;
-  end
-
-  sdm_clock_gate u_high_word_gate (
-    .clk(clk),
-    .enable(c_acc || reset),
-    .test_enable(scan_en),
-    .gated_clk(high_word_clk)
-  );
-
-  always_ff @(posedge high_word_clk) begin
-    d_class <= c_class;
-    for (int p = 0; p < 2; p++) begin
-      d_word_a[p] <= c_word_a[p][27:A_LOW];
-      d_word_d2[p] <= c_word_d2[p][22:D2_LOW];
-      d_word_y2[p] <= c_word_y2[p][29:Y2_LOW];
-      d_carry_a[p] <= next_low_a[p][A_LOW];
-      d_carry_d2[p] <= next_low_d2[p][D2_LOW];
-      d_carry_y2[p] <= next_low_y2[p][Y2_LOW];
+      e_acc <= d_acc;
     end
   end
 
-  logic [1:0][27:A_LOW]  next_high_a;
-  logic [1:0][22:D2_LOW] next_high_d2;
-  logic [1:0][29:Y2_LOW] next_high_y2;
+  sdm_clock_gate u_d_word_gate (
+    .clk(clk),
+    .enable(c_acc || reset),
+    .test_enable(scan_en),
+    .gated_clk(d_word_clk)
+  );
 
-  for (genvar p = 0; p < 2; p++) begin : g_high_add
-    assign next_high_a[p] = high_a[d_class][p] + d_word_a[p] + (28 - A_LOW)'(d_carry_a[p]);
-    assign next_high_d2[p] = high_d2[d_class][p] + d_word_d2[p] + (23 - D2_LOW)'(d_carry_d2[p]);
-    assign next_high_y2[p] = high_y2[d_class][p] + d_word_y2[p] + (30 - Y2_LOW)'(d_carry_y2[p]);
+  sdm_clock_gate u_e_word_gate (
+    .clk(clk),
+    .enable(d_acc || reset),
+    .test_enable(scan_en),
+    .gated_clk(e_word_clk)
+  );
+
+  always_ff @(posedge d_word_clk) begin
+    d_class <= c_class;
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_class
-    logic low_clk;
-    logic high_clk;
+  always_ff @(posedge e_word_clk) begin
+    e_class <= d_class;
+  end
 
+  logic [3:0] low_clk;
+  logic [3:0] middle_clk;
+  logic [3:0] high_clk;
+
+  for (genvar c = 0; c < 4; c++) begin : g_class_gate
     sdm_clock_gate u_low_gate (
       .clk(clk),
       .enable((c_acc && c_class == 2'(c)) || clear || reset),
       .test_enable(scan_en),
-      .gated_clk(low_clk)
+      .gated_clk(low_clk[c])
+    );
+
+    sdm_clock_gate u_middle_gate (
+      .clk(clk),
+      .enable((d_acc && d_class == 2'(c)) || clear || reset),
+      .test_enable(scan_en),
+      .gated_clk(middle_clk[c])
     );
 
     sdm_clock_gate u_high_gate (
       .clk(clk),
-      .enable((d_acc && d_class == 2'(c)) || clear || reset),
+      .enable((e_acc && e_class == 2'(c)) || clear || reset),
       .test_enable(scan_en),
-      .gated_clk(high_clk)
+      .gated_clk(high_clk[c])
     );
+  end
 
-    logic [1:0][A_LOW-1:0]  low_a_value;
-    logic [1:0][D2_LOW-1:0] low_d2_value;
-    logic [1:0][Y2_LOW-1:0] low_y2_value;
-    logic [1:0][27:A_LOW]   high_a_value;
-    logic [1:0][22:D2_LOW]  high_d2_value;
-    logic [1:0][29:Y2_LOW]  high_y2_value;
+  for (genvar s = 0; s < SUMS; s++) begin : g_sum
+    localparam int WIDTH = SUM_WIDTH[s];
+    localparam int MIDDLE = (WIDTH + 2) / 3;
+    localparam int HIGH = (2 * WIDTH + 2) / 3;
 
-    always_ff @(posedge low_clk) begin
-      for (int p = 0; p < 2; p++) begin
-        if (reset || clear) begin
-          low_a_value[p] <= '0;
-          low_d2_value[p] <= '0;
-          low_y2_value[p] <= '0;
-        end else begin
-          low_a_value[p] <= next_low_a[p][A_LOW-1:0];
-          low_d2_value[p] <= next_low_d2[p][D2_LOW-1:0];
-          low_y2_value[p] <= next_low_y2[p][Y2_LOW-1:0];
-        end
-      end
+    // word of polarization s mod 2
+    logic [WIDTH-1:0] word;
+
+    if (s < 2) begin : g_a
+      assign word = WIDTH'(signed'(c_sum_a[16*s +: 16]));
+    end else if (s < 4) begin : g_d2
+      assign word = WIDTH'(c_sum_d2[11*(s-2) +: 11]);
+    end else begin : g_y2
+      assign word = WIDTH'(c_sum_y2[18*(s-4) +: 18]);
     end
 
-    always_ff @(posedge high_clk) begin
-      if (reset || clear) begin
-        high_a_value <= '0;
-        high_d2_value <= '0;
-        high_y2_value <= '0;
-      end else begin
-        high_a_value <= next_high_a;
-        high_d2_value <= next_high_d2;
-        high_y2_value <= next_high_y2;
-      end
+    logic [3:0][MIDDLE-1:0]    low;
+    logic [3:0][HIGH-1:MIDDLE] middle;
+    logic [3:0][WIDTH-1:HIGH]  high;
+
+    // low chunk
+    logic [MIDDLE:0] next_low;
+
+    assign next_low = {1'b0, low[c_class]} + {1'b0, word[MIDDLE-1:0]};
+
+    // middle chunk, with the low carry
+    logic [HIGH-1:MIDDLE] d_middle;
+    logic [WIDTH-1:HIGH]  d_high;
+    logic                 d_carry;
+    logic [HIGH:MIDDLE]   next_middle;
+
+    always_ff @(posedge d_word_clk) begin
+      d_middle <= word[HIGH-1:MIDDLE];
+      d_high <= word[WIDTH-1:HIGH];
+      d_carry <= next_low[MIDDLE];
     end
 
-    assign low_a[c] = low_a_value;
-    assign low_d2[c] = low_d2_value;
-    assign low_y2[c] = low_y2_value;
-    assign high_a[c] = high_a_value;
-    assign high_d2[c] = high_d2_value;
-    assign high_y2[c] = high_y2_value;
+    assign next_middle = {1'b0, middle[d_class]} + {1'b0, d_middle} + (HIGH - MIDDLE + 1)'(d_carry);
 
-    for (genvar p = 0; p < 2; p++) begin : g_polarization
-      assign sum_a[c][p] = {high_a_value[p], low_a_value[p]};
-      assign sum_d2[c][p] = {high_d2_value[p], low_d2_value[p]};
-      assign sum_y2[c][p] = {high_y2_value[p], low_y2_value[p]};
+    // high chunk, with the middle carry
+    logic [WIDTH-1:HIGH] e_high;
+    logic                e_carry;
+    logic [WIDTH-1:HIGH] next_high;
+
+    always_ff @(posedge e_word_clk) begin
+      e_high <= d_high;
+      e_carry <= next_middle[HIGH];
+    end
+
+    assign next_high = high[e_class] + e_high + (WIDTH - HIGH)'(e_carry);
+
+    for (genvar c = 0; c < 4; c++) begin : g_class
+      logic [MIDDLE-1:0]    low_value;
+      logic [HIGH-1:MIDDLE] middle_value;
+      logic [WIDTH-1:HIGH]  high_value;
+
+      always_ff @(posedge low_clk[c]) begin
+        if (reset || clear)
+          low_value <= '0;
+        else
+          low_value <= next_low[MIDDLE-1:0];
+      end
+
+      always_ff @(posedge middle_clk[c]) begin
+        if (reset || clear)
+          middle_value <= '0;
+        else
+          middle_value <= next_middle[HIGH-1:MIDDLE];
+      end
+
+      always_ff @(posedge high_clk[c]) begin
+        if (reset || clear)
+          high_value <= '0;
+        else
+          high_value <= next_high;
+      end
+
+      assign low[c] = low_value;
+      assign middle[c] = middle_value;
+      assign high[c] = high_value;
+
+      if (s < 2) begin : g_a
+        assign sum_a[c][s] = {high_value, middle_value, low_value};
+      end else if (s < 4) begin : g_d2
+        assign sum_d2[c][s-2] = {high_value, middle_value, low_value};
+      end else begin : g_y2
+        assign sum_y2[c][s-4] = {high_value, middle_value, low_value};
+      end
     end
   end
 
-  // fold of the slot sums by class, the upper six bits a cycle behind
-  logic       d_fold;
-  logic       d_last;
-  logic [1:0] fold_carry_a2;
-  logic [1:0] fold_carry_p2;
-  logic [1:0][31:0] fold_low_a2;
-  logic [1:0][31:0] fold_low_p2;
-  logic [1:0][5:0]  fold_high_a2;
-  logic [1:0][5:0]  fold_high_p2;
-  logic       fold_low_clk;
-  logic       fold_high_clk;
+  // fold of the slot sums by class, in chunks of 16, 16 and 6 bits whose carries follow a cycle later
+  logic d_fold;
+  logic e_fold;
+  logic d_last;
+  logic e_last;
+  logic fold_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       d_fold <= 1'b0;
+      e_fold <= 1'b0;
       d_last <= 1'b0;
+      e_last <= 1'b0;
       fold_done <= 1'b0;
     end else begin
-      d_fold <= c_fold && c_match;
+      d_fold <= c_fold;
+      e_fold <= d_fold;
       d_last <= c_last;
-      fold_done <= d_last;
+      e_last <= d_last;
+      fold_done <= e_last;
     end
   end
 
-  sdm_clock_gate u_fold_low_gate (
+  sdm_clock_gate u_fold_gate (
     .clk(clk),
-    .enable((c_fold && c_match) || fold_start || reset),
+    .enable(c_fold || d_fold || e_fold || fold_start || reset),
     .test_enable(scan_en),
-    .gated_clk(fold_low_clk)
+    .gated_clk(fold_clk)
   );
 
-  sdm_clock_gate u_fold_high_gate (
-    .clk(clk),
-    .enable(d_fold || fold_start || reset),
-    .test_enable(scan_en),
-    .gated_clk(fold_high_clk)
-  );
+  logic [1:0][1:0][15:0] fold_low;
+  logic [1:0][1:0][15:0] fold_middle;
+  logic [1:0][1:0][5:0]  fold_high;
+  logic [1:0][1:0]       fold_low_carry;
+  logic [1:0][1:0]       fold_middle_carry;
 
-  always_ff @(posedge fold_low_clk) begin
+  always_ff @(posedge fold_clk) begin
     if (reset || fold_start) begin
       fold_slots <= '0;
-      fold_low_a2 <= '0;
-      fold_low_p2 <= '0;
-      fold_carry_a2 <= '0;
-      fold_carry_p2 <= '0;
+      fold_low <= '0;
+      fold_middle <= '0;
+      fold_high <= '0;
+      fold_low_carry <= '0;
+      fold_middle_carry <= '0;
     end else begin
-      fold_slots <= fold_slots + 7'd1;
+      if (c_fold && c_match)
+        fold_slots <= fold_slots + 7'd1;
       for (int p = 0; p < 2; p++) begin
-        {fold_carry_a2[p], fold_low_a2[p]} <= {1'b0, fold_low_a2[p]} + {1'b0, c_read[p][31:0]};
-        {fold_carry_p2[p], fold_low_p2[p]} <= {1'b0, fold_low_p2[p]} + {1'b0, c_read[p][63:32]};
-      end
-    end
-  end
-
-  always_ff @(posedge fold_high_clk) begin
-    if (reset || fold_start) begin
-      fold_high_a2 <= '0;
-      fold_high_p2 <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        fold_high_a2[p] <= fold_high_a2[p] + 6'(fold_carry_a2[p]);
-        fold_high_p2[p] <= fold_high_p2[p] + 6'(fold_carry_p2[p]);
+        for (int q = 0; q < 2; q++) begin
+          {fold_low_carry[p][q], fold_low[p][q]} <= {1'b0, fold_low[p][q]} + {1'b0, c_read[p][32*q +: 16]};
+          {fold_middle_carry[p][q], fold_middle[p][q]} <= {1'b0, fold_middle[p][q]} + {1'b0, c_read[p][32*q+16 +: 16]}
+                                                         + 17'(fold_low_carry[p][q]);
+          fold_high[p][q] <= fold_high[p][q] + 6'(fold_middle_carry[p][q]);
+        end
       end
     end
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_fold
-    assign fold_a2[p] = {fold_high_a2[p], fold_low_a2[p]};
-    assign fold_p2[p] = {fold_high_p2[p], fold_low_p2[p]};
+    assign fold_a2[p] = {fold_high[p][0], fold_middle[p][0], fold_low[p][0]};
+    assign fold_p2[p] = {fold_high[p][1], fold_middle[p][1], fold_low[p][1]};
   end
 
 endmodule

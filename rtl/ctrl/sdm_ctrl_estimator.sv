@@ -32,6 +32,9 @@ module sdm_ctrl_estimator (
     FOLD_WAIT,
     ENTRY,
     TARGET_MUL,
+    BOUNDS,
+    PHASE_LOW,
+    PHASE_HIGH,
     GAIN_CHECK,
     GAIN_TEST,
     GAIN_MUL,
@@ -44,7 +47,9 @@ module sdm_ctrl_estimator (
     CHANGE_DIV,
     LEVEL_START,
     LEVEL_MUL,
+    LEVEL_VARIANCE,
     LEVEL_SUM,
+    LEVEL_SCALE,
     LEVEL_DIV,
     WRITE,
     NEXT,
@@ -128,16 +133,60 @@ module sdm_ctrl_estimator (
 
   sdm_clock_gate u_entry_gate (
     .clk(clk),
-    .enable(state == ENTRY || (state == TARGET_MUL && multiply_done) || reset),
+    .enable(state == ENTRY || state == PHASE_HIGH || reset),
     .test_enable(scan_en),
     .gated_clk(entry_clk)
   );
 
+  // wide additions take two cycles, the low 24 bits first and the upper 24 with their carry next
+  logic [47:0] wide_x;
+  logic [47:0] wide_y;
+  logic        wide_carry_in;
+  logic [24:0] wide_next_low;
+  logic [23:0] wide_low;
+  logic        wide_carry;
+  logic [23:0] wide_high;
+  logic [47:0] wide_sum;
+
+  // results kept between steps
+  logic [21:0] target;
+  logic [22:0] target_high;
+  logic [21:0] target_low;
+  logic        reliable;
+  logic        amplitude_positive;
+  logic [11:0] new_gain;
+  logic [39:0] kappa;
+  logic [39:0] noise;
+  logic [39:0] change;
+  logic [47:0] numerator;
+  logic [47:0] divisor;
+  logic [23:0] weights;
+
+  // P2 - A2, the variance noise + m^2 kappa, or 16 h + v
+  // the selects are registered beside the state, so that no state decode sits ahead of the carry chain
+  logic wide_phase;
+  logic wide_scale;
+
+  always_comb begin
+    if (wide_phase) begin
+      wide_x = 48'(entry_p2);
+      wide_y = ~48'(entry_a2);
+    end else if (wide_scale) begin
+      wide_x = {4'd0, change, 4'd0};
+      wide_y = divisor;
+    end else begin
+      wide_x = 48'(noise);
+      wide_y = product;
+    end
+  end
+
+  assign wide_carry_in = wide_phase;
+
+  assign wide_next_low = {1'b0, wide_x[23:0]} + {1'b0, wide_y[23:0]} + 25'(wide_carry_in);
+  assign wide_high = wide_x[47:24] + wide_y[47:24] + 24'(wide_carry);
+  assign wide_sum = {wide_high, wide_low};
+
   // the phase sum is replaced by max(0, P2 - A2) once the entry is taken
-  logic [38:0] phase_difference;
-
-  assign phase_difference = {1'b0, entry_p2} - {1'b0, entry_a2};
-
   always_ff @(posedge entry_clk) begin
     if (reset) begin
       entry_a <= '0;
@@ -156,32 +205,14 @@ module sdm_ctrl_estimator (
       entry_gain <= force_gain[entry];
       entry_symbols <= symbols;
     end else begin
-      entry_p2 <= phase_difference[38] ? 38'd0 : phase_difference[37:0];
+      entry_p2 <= wide_sum[47] ? 38'd0 : wide_sum[37:0];
     end
   end
 
-  // results kept between steps
-  logic [21:0] target;
-  logic        reliable;
-  logic        amplitude_positive;
-  logic [11:0] new_gain;
-  logic [39:0] kappa;
-  logic [39:0] noise;
-  logic [39:0] change;
-  logic [47:0] numerator;
-  logic [47:0] divisor;
-  logic [23:0] weights;
-
-  // reliability test and gain divisors
-  logic [24:0]        target_high;
-  logic [24:0]        target_low;
-  logic               reliable_now;
+  // gain divisors: 16 D + A if the decisions are reliable, else 4 T + Y
   logic signed [29:0] amplitude_sum;
   logic [30:0]        power_sum;
 
-  assign target_high = 25'(target) + 25'(target >> 3);
-  assign target_low = 25'(target) - 25'(target >> 3);
-  assign reliable_now = 25'(entry_d2) <= target_high && 25'(entry_d2) >= target_low;
   assign amplitude_sum = signed'({3'b000, entry_d2, 4'b0000}) + 30'(entry_a);
   assign power_sum = {7'd0, target, 2'b00} + 31'(entry_y2);
 
@@ -193,6 +224,8 @@ module sdm_ctrl_estimator (
       class_index <= '0;
       polarization <= 1'b0;
       level <= '0;
+      wide_phase <= 1'b0;
+      wide_scale <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -216,7 +249,16 @@ module sdm_ctrl_estimator (
         ENTRY: state <= (fold_slots == 7'd0) ? NEXT : TARGET_MUL;
         TARGET_MUL: begin
           if (multiply_done)
-            state <= GAIN_CHECK;
+            state <= BOUNDS;
+        end
+        BOUNDS: begin
+          state <= PHASE_LOW;
+          wide_phase <= 1'b1;
+        end
+        PHASE_LOW: state <= PHASE_HIGH;
+        PHASE_HIGH: begin
+          state <= GAIN_CHECK;
+          wide_phase <= 1'b0;
         end
         GAIN_CHECK: state <= GAIN_TEST;
         GAIN_TEST: state <= (reliable && !amplitude_positive) ? NEXT : GAIN_MUL;
@@ -257,15 +299,24 @@ module sdm_ctrl_estimator (
         LEVEL_START: state <= LEVEL_MUL;
         LEVEL_MUL: begin
           if (multiply_done)
-            state <= LEVEL_SUM;
+            state <= LEVEL_VARIANCE;
+        end
+        LEVEL_VARIANCE: begin
+          state <= LEVEL_SUM;
+          wide_scale <= 1'b1;
         end
         LEVEL_SUM: begin
+          wide_scale <= divisor != '0;
           if (divisor == '0) begin
             state <= (level == 2'd3) ? WRITE : LEVEL_START;
             level <= level + 2'd1;
           end else begin
-            state <= LEVEL_DIV;
+            state <= LEVEL_SCALE;
           end
+        end
+        LEVEL_SCALE: begin
+          state <= LEVEL_DIV;
+          wide_scale <= 1'b0;
         end
         LEVEL_DIV: begin
           if (divide_done) begin
@@ -361,8 +412,8 @@ module sdm_ctrl_estimator (
       KAPPA_MUL: divide_start = multiply_done;
       KAPPA_DIV: divide_start = divide_done;
       OLD_SQUARE: divide_start = multiply_done;
-      LEVEL_SUM: begin
-        divide_start = divisor != '0;
+      LEVEL_SCALE: begin
+        divide_start = 1'b1;
         divide_width = WIDTH_6;
       end
       default: ;
@@ -385,9 +436,10 @@ module sdm_ctrl_estimator (
   logic result_clk;
   logic result_load;
 
-  assign result_load = state == TARGET_MUL || state == GAIN_CHECK || state == GAIN_MUL || state == GAIN_DIV
-                    || state == KAPPA_MUL || state == KAPPA_DIV || state == NOISE_DIV || state == NEW_SQUARE
-                    || state == OLD_SQUARE || state == CHANGE_DIV || state == LEVEL_MUL || state == LEVEL_SUM
+  assign result_load = state == TARGET_MUL || state == BOUNDS || state == PHASE_LOW || state == GAIN_CHECK
+                    || state == GAIN_MUL || state == GAIN_DIV || state == KAPPA_MUL || state == KAPPA_DIV
+                    || state == NOISE_DIV || state == NEW_SQUARE || state == OLD_SQUARE || state == CHANGE_DIV
+                    || state == LEVEL_MUL || state == LEVEL_VARIANCE || state == LEVEL_SUM || state == LEVEL_SCALE
                     || state == LEVEL_DIV;
 
   sdm_clock_gate u_result_gate (
@@ -397,9 +449,12 @@ module sdm_ctrl_estimator (
     .gated_clk(result_clk)
   );
 
+  // the gain divisors wait in the divider operands until the reliability is known
   always_ff @(posedge result_clk) begin
     if (reset) begin
       target <= '0;
+      target_high <= '0;
+      target_low <= '0;
       reliable <= 1'b0;
       amplitude_positive <= 1'b0;
       new_gain <= '0;
@@ -409,20 +464,31 @@ module sdm_ctrl_estimator (
       numerator <= '0;
       divisor <= '0;
       weights <= '0;
+      wide_low <= '0;
+      wide_carry <= 1'b0;
     end else begin
       case (state)
         TARGET_MUL: begin
           if (multiply_done)
             target <= product[21:0];
         end
+        BOUNDS: begin
+          target_high <= 23'(target) + 23'(target >> 3);
+          target_low <= target - (target >> 3);
+          numerator <= 48'(power_sum);
+          divisor <= 48'(amplitude_sum);
+        end
+        PHASE_LOW: begin
+          {wide_carry, wide_low} <= wide_next_low;
+        end
         GAIN_CHECK: begin
-          reliable <= reliable_now;
-          amplitude_positive <= amplitude_sum > 0;
+          reliable <= (entry_d2 <= target_high) && (entry_d2 >= 23'(target_low));
+          amplitude_positive <= !divisor[47] && divisor != '0;
         end
         GAIN_MUL: begin
           if (multiply_done) begin
             numerator <= reliable ? {product[43:0], 4'b0000} : {product[44:0], 3'b000};
-            divisor <= reliable ? 48'(amplitude_sum) : 48'(power_sum);
+            divisor <= reliable ? divisor : numerator;
           end
         end
         GAIN_DIV: begin
@@ -459,16 +525,19 @@ module sdm_ctrl_estimator (
             change <= quotient;
         end
         LEVEL_MUL: begin
-          if (multiply_done)
-            divisor <= 48'(noise) + product;
+          {wide_carry, wide_low} <= wide_next_low;
+        end
+        LEVEL_VARIANCE: begin
+          divisor <= wide_sum;
         end
         LEVEL_SUM: begin
-          if (divisor == '0) begin
+          {wide_carry, wide_low} <= wide_next_low;
+          if (divisor == '0)
             weights <= {6'd63, weights[23:6]};
-          end else begin
-            numerator <= {4'd0, change, 4'd0} + divisor;
-            divisor <= {divisor[46:0], 1'b0};
-          end
+        end
+        LEVEL_SCALE: begin
+          numerator <= wide_sum;
+          divisor <= {divisor[46:0], 1'b0};
         end
         LEVEL_DIV: begin
           if (divide_done)
