@@ -2,7 +2,7 @@ import numpy as np
 
 from channel import draw, window_sums
 from harness import run_tests
-from sdm import PILOT, QAM16, QAM64, QPSK, Sums, estimate_entry, weight_fields
+from sdm import CLASS_M2, PILOT, QAM16, QAM64, QPSK, Sums, estimate_entry, weight_fields
 
 
 def settle(cls, amplitude, gain, windows, rng, noise=1.0, phase=0.0, count=4096):
@@ -113,6 +113,26 @@ def test_zero_divisor_keeps_entry():
     assert weight_fields(register) == (1, 1, 1, 1)
     gain, _ = estimate_entry(QAM64, 3000, window_sums(QAM64, 3000, zeros, zeros))
     assert gain == 4095
+
+
+def test_reliability_bounds():
+    # D on T - T/8 and T + T/8 is reliable, one step of 8 outside is not
+    for cls in (QAM16, QAM64):
+        count = 32
+        target = count * CLASS_M2[cls]
+        bound = target // 8
+        for d2, reliable in ((target - bound - 8, False), (target - bound, True),
+                             (target + bound, True), (target + bound + 8, False)):
+            sums = Sums()
+            sums.count = count
+            sums.d2 = d2
+            sums.y2 = 4 * d2
+            sums.a2 = d2
+            sums.p2 = d2
+            detail = {}
+            gain, _ = estimate_entry(cls, 1024, sums, detail)
+            assert detail["reliable"] == reliable, (cls, d2)
+            assert gain == (1024 if reliable else 8 * 1024 * target // (4 * target + 4 * d2)), (cls, d2, gain)
 
 
 def test_empty_class_keeps_entry():

@@ -1,10 +1,16 @@
+import numpy as np
+
 from builder import Builder, control_word, pattern_words
-from sdm import (COMMAND, CONTROL, ESTIMATE_DELAY, GAIN, PARAM, PATTERN, PILOT, QAM16, QAM64, QPSK,
-                 STATUS, WEIGHT, weight_fields, weight_register)
+from sdm import (APPLY_DELAY, CLASS_M2, COMMAND, CONTROL, ESTIMATE_DELAY, GAIN, PARAM, PATTERN, PILOT, QAM16,
+                 QAM64, QPSK, STATUS, WEIGHT, scale, slice_index, weight_fields, weight_register)
 
 MIXED = [PILOT if s % 8 == 0 else (QPSK, QAM16, QAM64)[s % 3] for s in range(64)]
 NO_PILOT = [(QPSK, QAM16, QAM64)[s % 3] for s in range(64)]
 TABLE = list(range(GAIN, GAIN + 8)) + list(range(WEIGHT, WEIGHT + 8))
+
+# two slots each of 16QAM and 64QAM, so that every lane carries two symbols of each in a one-period window
+BOUNDS_SLOTS = {3: QAM16, 35: QAM16, 29: QAM64, 61: QAM64}
+BOUNDS = [BOUNDS_SLOTS.get(s, PILOT if s % 8 == 0 else QPSK) for s in range(64)]
 
 
 def effective(b, cls, pol=0):
@@ -19,6 +25,120 @@ def random_table(b):
 
 def random_pattern(b):
     return [int(c) for c in b.rng.integers(0, 4, 64)]
+
+
+def commit_next(b):
+    model = b.model
+    return model.apply is not None and model.next_slot == 0 and b.now >= model.apply[0] + APPLY_DELAY
+
+
+# crafted windows for the reliability test and the power-matching step
+
+def input_codes(gain, levels):
+    # an input code for each pair of scaled magnitude and level magnitude
+    codes = {}
+    for x in range(-128, 128):
+        y = scale(x, gain)
+        codes.setdefault((abs(y), abs(2 * slice_index(y, levels) - levels + 1)), x)
+    return codes
+
+
+def magnitudes(codes, gain):
+    return np.abs(np.vectorize(lambda x: scale(int(x), gain))(codes))
+
+
+def y2_sum(values):
+    return int(((values[..., 0] ** 2 + values[..., 1] ** 2) >> 6).sum())
+
+
+def stuck(values, bit, level):
+    return values | (1 << bit) if level else values & ~(1 << bit)
+
+
+def power_gain(gain, target, y2):
+    return min(4095, max(1, 8 * gain * target // (4 * target + y2)))
+
+
+def decision_gain(gain, sums):
+    divisor = 16 * sums.d2 + sums.a
+    return min(4095, max(1, 16 * gain * sums.d2 // divisor)) if divisor > 0 else None
+
+
+def y2_blind_spots(values, bits, gain, target):
+    # stuck magnitude bits of one lane and dimension that leave the power-matching gain unchanged
+    expected = power_gain(gain, target, y2_sum(values))
+    missed = []
+    for lane in range(values.shape[1]):
+        for dim in range(2):
+            for bit in bits:
+                for level in (0, 1):
+                    trial = values.copy()
+                    trial[:, lane, dim] = stuck(trial[:, lane, dim], bit, level)
+                    if power_gain(gain, target, y2_sum(trial)) == expected:
+                        missed.append((lane, dim, bit, level))
+    return missed
+
+
+def power_step_codes(b, gain, outer, lane_y2):
+    # 16QAM codes for two symbols per lane, the low five magnitude bits of each dimension complementary
+    # between them and `outer` of the 64 dimensions on outer levels; every lane takes pairs near lane_y2
+    # among those where a stuck magnitude bit 0 to 4 of either dimension changes its y2
+    codes = input_codes(gain, 4)
+
+    # a lane with all four dimensions on inner levels has no such pairs, so every lane gets one outer first
+    flags = np.zeros((16, 4), dtype=bool)
+    flags[np.arange(16), b.rng.integers(0, 4, 16)] = True
+    spare = np.flatnonzero(~flags.reshape(-1))
+    flags.reshape(-1)[b.rng.choice(spare, outer - 16, replace=False)] = True
+    flags = flags.reshape(16, 2, 2).transpose(1, 0, 2)
+    result = np.zeros((2, 16, 2), dtype=np.int64)
+    variants = [(bit, level) for bit in range(5) for level in (0, 1)]
+
+    def options(lane, dim):
+        found = []
+        for low in range(32):
+            choices = []
+            for symbol, bits in enumerate((low, 31 - low)):
+                level = 3 if flags[symbol, lane, dim] else 1
+                uppers = (32, 64) if level == 3 else (0,)
+                choices.append([(bits + upper, codes[(bits + upper, level)]) for upper in uppers
+                                if (bits + upper, level) in codes])
+            found += [(first, second) for first in choices[0] for second in choices[1]]
+        values = np.array([[first[0], second[0]] for first, second in found])
+        inputs = np.array([[first[1], second[1]] for first, second in found])
+        stuck_values = np.stack([stuck(values, bit, level) for bit, level in variants], axis=1)
+        return values, inputs, stuck_values
+
+    for lane in range(16):
+        i_values, i_codes, i_stuck = options(lane, 0)
+        q_values, q_codes, q_stuck = options(lane, 1)
+        base = ((i_values[:, None, :] ** 2 + q_values[None, :, :] ** 2) >> 6).sum(-1)
+        i_moved = ((i_stuck[:, None] ** 2 + q_values[None, :, None] ** 2) >> 6).sum(-1) != base[..., None]
+        q_moved = ((i_values[:, None, None] ** 2 + q_stuck[None] ** 2) >> 6).sum(-1) != base[..., None]
+        seen = i_moved.all(-1) & q_moved.all(-1)
+        candidates = np.flatnonzero(seen)
+        assert len(candidates), f"no pairs for lane {lane}"
+        near = candidates[np.argsort(np.abs(base.reshape(-1)[candidates] - lane_y2), kind="stable")[:8]]
+        first, second = np.unravel_index(int(b.rng.choice(near)), base.shape)
+        result[:, lane, 0] = i_codes[first]
+        result[:, lane, 1] = q_codes[second]
+    return result
+
+
+def boundary_codes(b, units):
+    # 64QAM codes near the levels at gain 1.0, with the sum of (m^2 - 1) / 8 over the 64 dimensions equal to units
+    steps = {1: 0, 3: 1, 5: 3, 7: 6}
+    level = b.rng.choice([1, 3, 5, 7], 64)
+    total = sum(steps[m] for m in level)
+    while total != units:
+        dim = int(b.rng.integers(64))
+        moved = level[dim] + (2 if total < units else -2)
+        if moved in steps and abs(total - steps[level[dim]] + steps[moved] - units) < abs(total - units):
+            total += steps[moved] - steps[level[dim]]
+            level[dim] = moved
+    sign = 2 * b.rng.integers(0, 2, 64) - 1
+    codes = sign * (16 * level + b.rng.integers(-3, 4, 64))
+    return codes.reshape(2, 16, 2)
 
 
 def workload(b):
@@ -385,6 +505,57 @@ def gain(b):
     for cls in (QPSK, QAM16, QAM64):
         b.note(f"class {cls} settles at {effective(b, cls):.4f}")
         assert abs(effective(b, cls) - 1) < 0.02, (cls, effective(b, cls))
+    b.symbols(200)
+
+    # one window with D at the reliability bounds: 16QAM 8 below T - T/8 on both polarizations, with a
+    # power-matching step steep enough to show one unit of Y, and 64QAM exactly on T - T/8 (X) and T + T/8 (Y)
+    gains = [1024, 1024, 3583, 3071, 1024, 1024, 1024, 1024]
+    count = 32
+    target = {cls: count * CLASS_M2[cls] for cls in (QAM16, QAM64)}
+    bound = {cls: target[cls] // 8 for cls in target}
+    outside = target[QAM16] - bound[QAM16] - 8
+    power = {}
+    for pol in range(2):
+        entry_gain = gains[2 * QAM16 + pol]
+
+        # Y between a gain step below 4095 and one that moves by at least one per unit of Y
+        low = 8 * entry_gain * target[QAM16] // 4095 - 4 * target[QAM16]
+        high = int((8 * entry_gain * target[QAM16]) ** 0.5) - 4 * target[QAM16]
+        power[pol] = power_step_codes(b, entry_gain, (outside - 2 * count) // 8, (low + high) / 2 / 16)
+        values = magnitudes(power[pol], entry_gain)
+        missed = y2_blind_spots(values, range(5), entry_gain, target[QAM16])
+        assert not missed, (pol, missed)
+        upper = y2_blind_spots(values, range(5, 7), entry_gain, target[QAM16])
+        b.note(f"16QAM pol {pol}: Y {y2_sum(values)}, stuck magnitude bits 5 and 6 unseen in {len(upper)} of 128")
+    level = {0: boundary_codes(b, (target[QAM64] - bound[QAM64] - 2 * count) // 8),
+             1: boundary_codes(b, (target[QAM64] + bound[QAM64] - 2 * count) // 8)}
+    crafted = {}
+    for slot, cls in BOUNDS_SLOTS.items():
+        codes = power if cls == QAM16 else level
+        x = np.concatenate([codes[0][slot // 32], codes[1][slot // 32]], axis=1)
+        crafted[slot] = (x & 255).astype(np.uint8).reshape(64)
+
+    b.stage(pattern=BOUNDS, gains=gains, control=control_word(exponent=0, llr_scale=8, estimation=1))
+    b.apply()
+    b.symbols_until(lambda: commit_next(b), 200)
+    for slot in range(64):
+        b.symbol(data=crafted.get(slot))
+    b.until_window_end(limit=2)
+    sums = b.model.sums
+    details = b.model.details
+    assert [sums[QAM16][pol].d2 for pol in range(2)] == [outside] * 2
+    assert sums[QAM64][0].d2 == target[QAM64] - bound[QAM64]
+    assert sums[QAM64][1].d2 == target[QAM64] + bound[QAM64]
+    assert [details[entry]["reliable"] for entry in range(2, 6)] == [False, False, True, True]
+    for pol in range(2):
+        entry = 2 * QAM16 + pol
+        assert sums[QAM16][pol].y2 == y2_sum(magnitudes(power[pol], gains[entry]))
+        assert b.model.update[entry][0] != decision_gain(gains[entry], sums[QAM16][pol])
+        entry = 2 * QAM64 + pol
+        assert b.model.update[entry][0] != power_gain(gains[entry], target[QAM64], sums[QAM64][pol].y2)
+    b.wait_estimate(after=100, before=150)
+    b.note(f"bounds window gains {b.model.force.gain}")
+    b.read_all(TABLE)
     b.symbols(200)
     b.drain()
 
