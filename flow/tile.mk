@@ -1,0 +1,71 @@
+TILE_BUILD := build/sdm_tile
+TILE_JSON := designs/sdm_tile.json
+TILE_THREADS := $(if $(filter-out 1 2 3 4 5 6 7 8,$(THREADS)),8,$(THREADS))
+TILE_PYTHON ?= python3
+
+# rtl from the design file, else every file of the tile and the common wrappers
+ifeq ($(origin TILE_FILES),undefined)
+ifneq ($(wildcard $(TILE_JSON)),)
+TILE_FILES := $(shell $(TILE_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_JSON))
+TILE_INCLUDES := $(shell $(TILE_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(TILE_JSON))
+else
+TILE_FILES := $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv)
+endif
+endif
+
+# the partial sums from the neighbor arrive 250 ps into the 941 ps cycle, so their adders are mapped for 560 ps
+TILE_MODULE_DELAYS := sdm_tile_partial_sum 560
+
+TILE_LIBRARY := flow/lib/asap7.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/sdm_tile/setup.tcl
+TILE_TOOLS = $(FLOW_HOME) $(shell yosys -V) $(shell openroad -version)
+
+# a hash file is rewritten only when the content of the stage's inputs changes, so stages rerun on content, not dates
+define tile_hash
+	@mkdir -p $(TILE_BUILD)/logs
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# a lock keeps two makes in one work tree from writing a stage at once
+define tile_openroad
+	flock $(TILE_BUILD)/stage.lock openroad -threads $(TILE_THREADS) -no_init -exit $(1) > $(TILE_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check FORCE
+tile-synth: $(TILE_BUILD)/synth.odb
+tile-floorplan: $(TILE_BUILD)/floorplan.odb
+tile-place: $(TILE_BUILD)/place.odb
+FORCE:
+
+$(TILE_BUILD)/netlist.hash: FORCE
+	$(call tile_hash,$(TILE_FILES) flow/synth/synth.tcl flow/lib/asap7.tcl,$(TILE_FILES) | $(TILE_INCLUDES) | $(TILE_MODULE_DELAYS) | $(TILE_TOOLS))
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/netlist.hash
+	flock $(TILE_BUILD)/stage.lock env SYNTH_TOP=sdm_tile SYNTH_FILES="$(TILE_FILES)" SYNTH_INCLUDES="$(TILE_INCLUDES)" SYNTH_MODULE_DELAYS="$(TILE_MODULE_DELAYS)" SYNTH_BUILD=$(TILE_BUILD) SYNTH_PERIOD_PS=941 \
+	  yosys -c flow/synth/synth.tcl > $(TILE_BUILD)/logs/synth.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/synth.log; exit 1; }
+
+$(TILE_BUILD)/synth.hash: $(TILE_BUILD)/synth.v FORCE
+	$(call tile_hash,$(TILE_BUILD)/synth.v flow/sdm_tile/link.tcl $(TILE_LIBRARY),$(TILE_TOOLS))
+
+$(TILE_BUILD)/synth.odb: $(TILE_BUILD)/synth.hash
+	$(call tile_openroad,flow/sdm_tile/link.tcl,link)
+	@cat $(TILE_BUILD)/synth.rpt
+
+$(TILE_BUILD)/floorplan.hash: $(TILE_BUILD)/synth.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/synth.odb flow/sdm_tile/floorplan.tcl flow/sdm_tile/pdn.tcl flow/sdm_tile/pins.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
+
+$(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.hash
+	$(call tile_openroad,flow/sdm_tile/floorplan.tcl,floorplan)
+	@cat $(TILE_BUILD)/floorplan.rpt
+
+$(TILE_BUILD)/place.hash: $(TILE_BUILD)/floorplan.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/floorplan.odb flow/sdm_tile/place.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),$(TILE_TOOLS) threads $(TILE_THREADS))
+
+$(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.hash
+	$(call tile_openroad,flow/sdm_tile/place.tcl,place)
+	@sed -n "1,/^Startpoint/p" $(TILE_BUILD)/place.rpt | head -n -1
+
+tile-check: $(TILE_BUILD)/place.odb
+	CHECK_DB=$(TILE_BUILD)/place.odb openroad -no_init -exit flow/check_floorplan.tcl
