@@ -34,5 +34,5 @@ set chain_inputs [get_ports {ps_in_* ld_in_* scan_in*}]
 set chain_outputs [get_ports {ps_out_* ld_out_* scan_out*}]
 set_input_delay {*}$outside -max 250 $chain_inputs
 set_input_delay {*}$outside -min 0 $chain_inputs
-set_output_delay {*}$outside -max 600 $chain_outputs
+set_output_delay {*}$outside -max 660 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs

@@ -20,3 +20,95 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after global placement"
+
+# the tile's own port budgets, from the top's less its strip buffers and wires
+
+[[timing.port]]
+name = "sym_data*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.475]
+against = "mean"
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.5]
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.5]
+against = "mean"
+
+[[timing.port]]
+name = "tile_id*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.5]
+against = "mean"
+
+[[timing.port]]
+name = "ps_in_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.25]
+against = "mean"
+
+[[timing.port]]
+name = "ld_in_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.25]
+against = "mean"
+
+[[timing.port]]
+name = "ps_out_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.66]
+against = "mean"
+
+[[timing.port]]
+name = "ld_out_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.66]
+against = "mean"
+
+[[timing.port]]
+name = "dec_data*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.65]
+against = "mean"
+
+[[timing.port]]
+name = "llr_data*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.42]
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.66]
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
