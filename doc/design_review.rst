@@ -50,14 +50,14 @@ measure.
        7 both score 0, so two of the three LLRs of a noiseless symbol are 0
      - serious
      - Computed weights are clamped to 1 to 63
-     - bench run ``estimator``
+     - bench run ``weights``
    * - R5
      - All-zero input for a window: the QPSK gain divisor is 0, and the 16QAM
        gain grows 1.25 times a window and wraps past Q2.10 in the seventh
      - moderate
      - The gain saturates to the Q2.10 range. A class with no symbols or a
        divisor of zero or less keeps its entry
-     - bench run ``estimator``
+     - bench runs ``weights`` and ``zero``
    * - R6
      - A rotation moves a point along the other dimension, so at (7, 1) the I
        error grows with 1 and the Q error with 49, while the weights follow
@@ -76,14 +76,14 @@ measure.
      - moderate
      - ``ctl_acc`` is low from a window's end to the commit, and variances
        are scaled by the square of the gain change
-     - bench run ``estimator``, ``model/test_estimator.py``
+     - bench run ``gain``, ``model/test_estimator.py``
    * - R8
      - A symbol followed by an overhead cycle: the gated decision and LLR
        registers keep the old values while their valid is low
      - moderate
      - The decision and LLR registers are not gated and load zero when
        invalid
-     - bench run ``scale``
+     - bench run ``apply``
    * - R9
      - The decision port's 329 ps, less 28 ps of uncertainty, about 50 ps of
        OCV and about 190 ps of data path, leave about 60 ps for a late
@@ -104,14 +104,14 @@ measure.
      - moderate
      - Each bank holds a 4-bit scale, loaded with the entries and switched by
        the bank bit
-     - bench run ``scale``
+     - bench run ``apply``
    * - R12
      - The last load word leaves at slot 55 and the commit follows at the next
        slot 0, 9 cycles later, before tiles 11 to 15 hold it
      - moderate
      - The commit comes at a fixed distance after the window's end or the
        ``APPLY``, far beyond the load chain's depth
-     - bench run ``commit``
+     - bench run ``apply``
    * - R13
      - Every tile pin is about 874 um from the clock port. At about 0.3 ps/um
        the top takes 330 to 370 ps, and with a 200 to 260 ps tile tree the
@@ -142,7 +142,7 @@ measure.
      - serious
      - Reliability test on the decisions, with a power-matching step when it
        fails (Datapath, section Estimation)
-     - bench run ``estimator``
+     - bench run ``gain``
    * - c2
      - Errors of symbols from before a misaligned ``sym_sof``, still in the
        partial-sum chain, enter the restarted window
@@ -156,10 +156,10 @@ measure.
      - moderate
      - Writes are staged and take effect at an ``APPLY`` commit, which
        restarts the window
-     - bench run ``config``
+     - bench runs ``config`` and ``apply``
    * - c4
      - A variance of zero had two results, and a negative one none
      - minor
      - Kappa is clamped at zero, v = 0 gives a weight of 63, and an entry is
        kept only for N = 0 or a gain divisor of zero or less
-     - bench run ``estimator``
+     - bench run ``weights``

@@ -117,8 +117,8 @@ block has no logic after its register.
 
 The clock enters at the south edge and rises through a balanced tree in the
 west strip. The block's targets are at most 595 ps of insertion delay to any
-flop at SS and at most 100 ps of skew. The mean arrival at the flops, against
-which the budgets count, is |TBD-clock-arrival|.
+flop at SS and at most 100 ps of skew. The budgets count from the mean clock arrival at the block's flops, which is
+known only once the tree is built.
 
 Reset and test
 --------------
@@ -137,7 +137,4 @@ Status
 
 The block is signed off when both levels pass sign-off in one run from a
 clean checkout. Views delivered before that come from the best routed
-database, and the items still open are these: |TBD-status|
-
-.. |TBD-clock-arrival| replace:: TBD
-.. |TBD-status| replace:: TBD
+database, and the README lists the items still open.

@@ -430,7 +430,9 @@ on average (flops take 0.29 to 0.36 um\ :sup:`2`), the estimate gives
    2970 / 0.58 = 5120 \ \mu m^2 = 2h \cdot h,
 
 so h = 50.6 um and w = 101 um, about 100 x 50 um. The first synthesis sets
-the outline from its own cell area (|TBD-tile-outline|). The tile routes on
+the outline from its own cell area. With 4 candidates the tile has 5,731
+um\ :sup:`2` of cells after synthesis and 6,071 um\ :sup:`2` once scan flops
+are swapped in, so the die is 147.96 x 73.98 um (tile placement run). The tile routes on
 M1 to M5.
 
 Column and strips
@@ -463,7 +465,9 @@ needs about 50 ps of hold delay at every corner, about five buffers, which are
 placed in that gap and west of the macros. The SRAM has only a typical timing
 view, so figures on paths through its pins are estimates.
 
-The block outline is about 112 um wide and 910 um tall (|TBD-top-outline|). The
+The planned block outline is about 112 um wide and 910 um tall. With the
+placed tile the top placement run used 171.3 x 1390.0 um, with channels of
+5.13 um, and the larger outline lengthens the clock trunk (see Clocking). The
 top routes on M1 to M7, with M6 and M7 over the tiles carrying the top's grid,
 the clock trunk and the long broadcast nets.
 
@@ -587,8 +591,8 @@ Size
      - 54,000
      - 34,000
    * - Cells after synthesis
-     - |TBD-tile-cells|
-     - |TBD-ctrl-cells|
+     - 44,928 (4 candidates)
+     - 20,195
    * - SLVT share of cells
      - at most 35%
      - at most 35%
@@ -597,8 +601,3 @@ With 16 tiles the block holds about 16 x 27,000 + 17,000 = 449,000 cells.
 The weighted-distance multipliers and the 72-bit LLR bus set the tile's
 congestion under the SLVT limit, so the tile is judged at global routing
 first.
-
-.. |TBD-tile-cells| replace:: TBD
-.. |TBD-ctrl-cells| replace:: TBD
-.. |TBD-tile-outline| replace:: TBD
-.. |TBD-top-outline| replace:: TBD

@@ -1,0 +1,24 @@
+# renders a DEF and its LEFs to a PNG
+# klayout -zz -r flow/lib/picture.py -rd def=X.def -rd lefs="a.lef b.lef" -rd out=X.png [-rd width=1200]
+import pya
+
+width = int(globals().get("width", "1200"))
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lefs.split()
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.load_layout(globals()["def"], options, True)
+view.max_hier()
+view.zoom_fit()
+
+layout = view.cellview(index).layout()
+box = layout.top_cell().bbox()
+height = max(200, int(width * box.height() / max(1, box.width())))
+view.save_image(out, width, min(height, 4 * width))

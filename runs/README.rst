@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are at SS with 5%
+derates and 28 ps of setup uncertainty, hold at FF, before any clock tree
+(ideal clocks) unless stated. Figures through the SRAM pins rest on its
+typical-only timing view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um^2)
+   * - tile, 6 candidates, first placement
+     - tile_place
+     - detailed placement
+     - -1,008
+     - -1,950,878
+     - -9.5
+     - not run
+     - not run
+     - 8,695
+   * - tile, 4 candidates, synthesis
+     - tile_candidates
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,731
+   * - tile, 4 candidates, placement
+     - tile_place
+     - detailed placement
+     - -6.9
+     - -184
+     - -10.2
+     - not run
+     - not run
+     - 6,572
+   * - top on the placed tile's abstract
+     - top_place
+     - detailed placement, global route for parasitics
+     - +6.1
+     - 0
+     - not run
+     - 0
+     - not run
+     - 2,767 (control, at synthesis)
+   * - control section alone, after the timing changes
+     - 
+     - global placement
+     - +168
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,746
+   * - bench, coverage, mutants
+     - verification
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+No level has been through clock tree synthesis, routing, GDS or a whole
+``signoff run`` yet.
+
+The placed tile, from ``build/sdm_tile/place.odb`` (cells, taps and the M5
+supply straps; the west edge carries the symbol and decision pins):
+
+.. image:: sdm_tile_place.png

@@ -1,0 +1,74 @@
+# Sinopia-SDM
+
+Sinopia-SDM is the soft demapper of one digital subcarrier of a coherent
+optical DSP. In every cycle of a 1.0625 GHz clock it takes 16 dual-polarization
+symbols from carrier recovery, scales them by a per-class gain, returns hard
+decisions to carrier recovery and gives the FEC decoder max-log LLRs whose
+squared distances are weighted by per-level inverse variances. A control
+section measures amplitude and phase error energy per slot of a 64-slot pattern
+in two SRAMs and, at the end of each estimation window, recomputes the gains
+and weights of the four classes (QPSK, 16QAM, 64QAM, pilot) and loads them into
+every lane.
+
+The design is built on ASAP7 as two levels: `sdm_tile`, a hard macro placed 16
+times in one column, and `sinopia_sdm`, the top with the control section, its
+two 64x64 SRAMs and the clock and broadcast distribution.
+
+![placed tile](runs/sdm_tile_place.png)
+
+The placed tile (147.96 x 73.98 um) with its M5 supply straps.
+
+## Status
+
+The design is not signed off. Both levels are placed at full size at 941 ps;
+no level has been through clock tree synthesis, routing, GDS or a whole
+`signoff run` yet. Figures below come from the runs recorded in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 941 ps | tile placed: setup WNS -6.9 ps, TNS -184 ps | tile placement, `runs/tile_place.rst` |
+| | | top placed on the tile's abstract: +6.1 ps, TNS 0 | top placement, `runs/top_place.rst` |
+| Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | bench, `runs/verification.rst` |
+| Latency | at most 8 to decisions, 14 to LLRs | 7 and 13, checked in every bench cycle | bench |
+| Tile cells | ceiling 54,000 (estimate 27,000) | 44,928 after synthesis, 49,903 placed | tile placement |
+| Control cells | ceiling 34,000 (estimate 17,000) | 20,195 after synthesis | top placement |
+| CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | `runs/tile_candidates.rst` |
+| SLVT share | at most 35% at each level | tile 14.9% placed, control 6.8% placed | tile and top placement |
+| Tile outline | twice as wide as tall, 58% at start | 147.96 x 73.98 um, 58.0% at start | tile placement |
+| Channels | at most 10 um | 5.13 um | top placement |
+| Coverage | 90% of lines and branches | 99.56% and 98.87% | `runs/verification.rst` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `runs/verification.rst` |
+| Insertion delay, skew, hold, IR drop, DRC, LVS | see the limits files | not run | |
+| Clock trunk at SS (plan) | 360 ps to a tile pin | 472-484 ps estimated at floorplan, open | `runs/top_place.rst` |
+
+## Use
+
+The project needs these tools as installed on the machine: the `signoff`
+command (the project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator,
+KLayout, Python 3 with NumPy and pytest, and the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME`.
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench and mutants, the tile through placement, the floorplan and scan check, and `signoff --early` on both levels |
+| `make cases` | stimulus and expected outputs of every bench run, from the reference model |
+| `make bench` | the bench on the RTL with Verilator, outside signoff |
+| `make tile-place`, `make top-place` | each level through placement; every stage saves a database under `build/` |
+| `make tile-check` | the tile's floorplan and scan targets on its placed database |
+
+`build/` may be a link to a folder elsewhere; it is not part of the repository.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification: interface, datapath, plan, integration notes, design review |
+| `rtl/` | SystemVerilog of the tile, the control section, the top and the wrappers |
+| `models/` | simulation model of the SRAM macro |
+| `model/` | bit-exact cycle model at the ports, with its tests |
+| `tests/cases/` | bench scenarios and the generator of their vectors |
+| `tb/` | self-checking testbench |
+| `constraints/` | SDC of both levels, one file per mode |
+| `flow/` | synthesis, floorplan, power grid, placement and scan scripts, driven by make |
+| `designs/`, `signoff/` | design files and signoff configurations; the limits files are the specification's |
+| `runs/` | run table and records |
