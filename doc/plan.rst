@@ -36,7 +36,9 @@ The SRAMs are the kit macro ``fakeregfile_64x64`` behind the wrapper
 
 The number of candidate levels per dimension, ``CANDIDATES``, is a parameter
 of the tile. It moves the tile's size more than anything else and does not
-change throughput. It is planned at 6, and any value from 4 to 8 is accepted.
+change throughput. It was planned at 6, and any value from 4 to 8 is accepted. The first
+synthesis gave 36,986 to 52,891 cells for 4 to 8, all above the estimate of
+27,000, so it is set to 4, in ``sdm_pkg``.
 
 Tile
 ----
