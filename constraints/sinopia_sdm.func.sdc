@@ -23,7 +23,6 @@ set_timing_derate -late 1.05 -net_delay
 set sram [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -early 0.90 -cell_delay $sram
 set_timing_derate -late 1.10 -cell_delay $sram
-set_timing_derate -early 0.90 -cell_check $sram
 set_timing_derate -late 1.10 -cell_check $sram
 
 # port drivers and loads
@@ -54,7 +53,7 @@ set control_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max [expr {$period / 2}] $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
-# scan outputs are sampled only in shift mode, so here they may take the whole cycle
+# scan outputs are sampled only in shift mode, so here they get half a cycle
 set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -max 470 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -23,7 +23,6 @@ set_timing_derate -late 1.05 -net_delay
 set sram [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -early 0.90 -cell_delay $sram
 set_timing_derate -late 1.10 -cell_delay $sram
-set_timing_derate -early 0.90 -cell_check $sram
 set_timing_derate -late 1.10 -cell_check $sram
 
 # port drivers and loads

@@ -468,8 +468,8 @@ placed in that gap and west of the macros. The SRAM has only a typical timing
 view, so figures on paths through its pins are estimates.
 
 The planned block outline is about 112 um wide and 910 um tall. With the
-placed tile the top placement run used 171.3 x 1390.0 um, with channels of
-5.13 um, and the larger outline lengthens the clock trunk (see Clocking). The
+placed tile the top placement run used 161.1 x 1288.4 um, with channels of
+3.78 um, and the larger outline lengthens the clock trunk (see Clocking). The
 top routes on M1 to M7, with M6 and M7 over the tiles carrying the top's grid,
 the clock trunk and the long broadcast nets.
 

@@ -39,21 +39,21 @@ typical-only timing view and are estimates.
    * - tile, 4 candidates, placement
      - tile_place
      - detailed placement
-     - -6.9
-     - -184
-     - -10.2
+     - -7.9
+     - -225
+     - -10.0
      - not run
      - not run
      - 6,572
    * - top on the placed tile's abstract
      - top_place
      - detailed placement, global route for parasitics
-     - +6.1
+     - +6.3
      - 0
      - not run
      - 0
      - not run
-     - 2,767 (control, at synthesis)
+     - 3,315 (top's own cells, placed)
    * - control section alone, after the timing changes
      - 
      - global placement

@@ -51,6 +51,12 @@ mapped for 560 ps.
      - -6.9 ps
      - -184 ps
      - -10.2 ps
+   * - the same, chain outputs at 660 ps
+     - 49,955
+     - 63.1%
+     - -7.9 ps
+     - -225 ps
+     - -10.0 ps
 
 The worst remaining paths are the LLR scale, round and saturate stage
 (-6.9 ps), the square of y in the slicer stage (-6.4 ps), the weight multiply

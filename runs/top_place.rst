@@ -14,18 +14,22 @@ closed in the west strip.
    * - Item
      - Figure
    * - die
-     - 171.342 x 1389.960 um (tile views of 158.22 x 79.11 um)
+     - 161.082 x 1288.440 um (tile of 147.96 x 73.98 um, pitch 77.76 um)
+   * - channels
+     - 3.78 um
    * - control region utilization
      - 46.7% (cells, taps and SRAMs)
    * - placed cells (top's own)
-     - 21,893
+     - 21,932 (3,315 um^2)
    * - setup WNS, TNS at SS
-     - +6.1 ps, 0 (global-route parasitics, ideal clocks)
+     - +6.3 ps, 0 (global-route parasitics, ideal clocks)
    * - global-route overflow
      - 0
 
-The worst paths are the reset broadcast from ``tile_rst_n_reg`` to tiles 2,
-10, 4, 8 and 6 (+6.1 to +7.3 ps). The SRAM has only a typical timing view, so
+In the first placement on the tile's views (a 158.22 x 79.11 um tile and a
+1,390 um column) the worst paths were the reset broadcast from
+``tile_rst_n_reg`` to tiles 2, 10, 4, 8 and 6 (+6.1 to +7.3 ps). The figures
+above are from the placement on the current tile. The SRAM has only a typical timing view, so
 figures through its pins are estimates.
 
 Clock trunk
@@ -46,16 +50,23 @@ and timed at SS and FF with 5% derates, with wire at double width and spacing
    * - 100 x 50 um (planned)
      - 303-307 / 343-348
      - 191-196 / 216-221
-   * - 158 x 79 um (placed)
+   * - 158 x 79 um (first placement)
      - 418-428 / 472-484
      - 265-275 / 299-310
-   * - control branch point, 158 x 79 um tile
-     - 425 / 480
-     - 283 / 318
+   * - 148 x 74 um (current)
+     - 394-403 / 446-456
+     - 247-256 / 279-289
+   * - control branch point, 148 x 74 um tile
+     - 400 / 452
+     - 263 / 296
 
 At the planned tile size the trunk meets the 360 ps of the plan. At the size
-that 4 candidates give, every path needs about 1,330 um of wire and misses it.
-The insertion delay limit of 595 ps then leaves about 110 ps inside a tile.
+that 4 candidates give, every path needs over 1,200 um of wire and misses it by about 90 ps.
+The insertion delay limit of 595 ps then leaves about 140 ps inside a tile.
 This is open: it is decided at the clock tree, with the tile's outline and the
 trunk's wire rule (the allowed widths on M6 and M7 are 0.032, 0.16 and
 0.288 um, so a double-width rule must use 0.16 um).
+
+The placed top, from ``build/sinopia_sdm/place.odb``:
+
+.. image:: sinopia_sdm_place.png

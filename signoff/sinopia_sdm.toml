@@ -30,3 +30,50 @@ name = "sdm_tile"
 lef = "build/sdm_tile/views/sdm_tile.lef"
 gds = "build/sdm_tile/views/sdm_tile.gds"
 lib = { slow = "build/sdm_tile/views/sdm_tile_ss.lib", typical = "build/sdm_tile/views/sdm_tile_tt.lib", fast = "build/sdm_tile/views/sdm_tile_ff.lib" }
+
+# ports that the specification leaves to the implementation, and the shift mode
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]

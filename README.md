@@ -26,20 +26,20 @@ no level has been through clock tree synthesis, routing, GDS or a whole
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 941 ps | tile placed: setup WNS -6.9 ps, TNS -184 ps | tile placement, `runs/tile_place.rst` |
-| | | top placed on the tile's abstract: +6.1 ps, TNS 0 | top placement, `runs/top_place.rst` |
+| Clock, SS 0.63 V 100 C | 941 ps | tile placed: setup WNS -7.9 ps, TNS -225 ps | tile placement, `runs/tile_place.rst` |
+| | | top placed on the tile's abstract: +6.3 ps, TNS 0 | top placement, `runs/top_place.rst` |
 | Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | bench, `runs/verification.rst` |
 | Latency | at most 8 to decisions, 14 to LLRs | 7 and 13, checked in every bench cycle | bench |
-| Tile cells | ceiling 54,000 (estimate 27,000) | 44,928 after synthesis, 49,903 placed | tile placement |
+| Tile cells | ceiling 54,000 (estimate 27,000) | 44,928 after synthesis, 49,955 placed | tile placement |
 | Control cells | ceiling 34,000 (estimate 17,000) | 20,195 after synthesis | top placement |
 | CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | `runs/tile_candidates.rst` |
 | SLVT share | at most 35% at each level | tile 14.9% placed, control 6.8% placed | tile and top placement |
 | Tile outline | twice as wide as tall, 58% at start | 147.96 x 73.98 um, 58.0% at start | tile placement |
-| Channels | at most 10 um | 5.13 um | top placement |
+| Channels | at most 10 um | 3.78 um (die 161.08 x 1288.44 um) | top placement |
 | Coverage | 90% of lines and branches | 99.56% and 98.87% | `runs/verification.rst` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `runs/verification.rst` |
 | Insertion delay, skew, hold, IR drop, DRC, LVS | see the limits files | not run | |
-| Clock trunk at SS (plan) | 360 ps to a tile pin | 472-484 ps estimated at floorplan, open | `runs/top_place.rst` |
+| Clock trunk at SS (plan) | 360 ps to a tile pin | 446-456 ps estimated at floorplan, open | `runs/top_place.rst` |
 
 ## Use
 
