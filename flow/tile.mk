@@ -69,3 +69,31 @@ $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.hash
 
 tile-check: $(TILE_BUILD)/place.odb
 	CHECK_DB=$(TILE_BUILD)/place.odb openroad -no_init -exit flow/check_floorplan.tcl
+
+# clock tree and routing take a thread count of their own, so that they can share the machine without placing again
+TILE_ROUTE_THREADS ?= $(TILE_THREADS)
+
+define tile_openroad_route
+	flock $(TILE_BUILD)/stage.lock openroad -threads $(TILE_ROUTE_THREADS) -no_init -exit $(1) > $(TILE_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: tile-cts tile-route
+tile-cts: $(TILE_BUILD)/cts.odb
+tile-route: $(TILE_BUILD)/groute.odb
+
+$(TILE_BUILD)/cts.hash: $(TILE_BUILD)/place.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/place.odb flow/sdm_tile/cts.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.hash
+	$(call tile_openroad_route,flow/sdm_tile/cts.tcl,cts)
+	@sed -n "1,/^Startpoint/p" $(TILE_BUILD)/cts.rpt | head -n -1
+
+# detailed route follows in the same run, into route.odb, only from a clean global route near setup closure
+$(TILE_BUILD)/groute.hash: $(TILE_BUILD)/cts.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/cts.odb flow/sdm_tile/route.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
+
+$(TILE_BUILD)/groute.odb: $(TILE_BUILD)/groute.hash
+	$(call tile_openroad_route,flow/sdm_tile/route.tcl,route)
+	@sed -n "1,/^Startpoint/p" $(TILE_BUILD)/groute.rpt | head -n -1
+	@if [ -f $(TILE_BUILD)/route.rpt ]; then cat $(TILE_BUILD)/route.rpt; fi

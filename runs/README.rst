@@ -45,6 +45,15 @@ typical-only timing view and are estimates.
      - not run
      - not run
      - 6,572
+   * - tile, clock tree and global route
+     - tile_cts
+     - global route, incremental repair
+     - -22.6
+     - -258.5
+     - +4.6
+     - 0
+     - not run
+     - 6,878
    * - top on the placed tile's abstract
      - top_place
      - detailed placement, global route for parasitics
@@ -73,8 +82,8 @@ typical-only timing view and are estimates.
      - 
      - 
 
-No level has been through clock tree synthesis, routing, GDS or a whole
-``signoff run`` yet.
+The tile has been through its clock tree and global routing. No level has
+been through detailed routing, GDS or a whole ``signoff run`` yet.
 
 The placed tile, from ``build/sdm_tile/place.odb`` (cells, taps and the M5
 supply straps; the west edge carries the symbol and decision pins):

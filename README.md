@@ -20,9 +20,10 @@ The placed tile (147.96 x 73.98 um) with its M5 supply straps.
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size at 941 ps;
-no level has been through clock tree synthesis, routing, GDS or a whole
-`signoff run` yet. Figures below come from the runs recorded in `runs/`.
+The design is not signed off. Both levels are placed at full size at 941 ps,
+and the tile has been through its clock tree and global routing (overflow 0,
+setup WNS -22.6 ps at SS, hold +4.6 ps at FF). No level has been through
+detailed routing, GDS or a whole `signoff run` yet. Figures below come from the runs recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +39,9 @@ no level has been through clock tree synthesis, routing, GDS or a whole
 | Channels | at most 10 um | 3.78 um (die 161.08 x 1288.44 um) | top placement |
 | Coverage | 90% of lines and branches | 99.56% and 98.87% | `runs/verification.rst` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `runs/verification.rst` |
-| Insertion delay, skew, hold, IR drop, DRC, LVS | see the limits files | not run | |
+| Tile insertion delay and skew at SS | 350 ps, 80 ps | 259-291 ps, 31.8 ps | `runs/tile_cts.rst` |
+| Insertion delay to any flop | 595 ps | about 740 ps estimated (trunk plus tile tree), open | `runs/tile_cts.rst` |
+| Top skew, hold at the top, IR drop, DRC, LVS | see the limits files | not run | |
 | Clock trunk at SS (plan) | 360 ps to a tile pin | 446-456 ps estimated at floorplan, open | `runs/top_place.rst` |
 
 ## Use
