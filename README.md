@@ -44,6 +44,24 @@ detailed routing, GDS or a whole `signoff run` yet. Figures below come from the 
 | Top skew, hold at the top, IR drop, DRC, LVS | see the limits files | not run | |
 | Clock trunk at SS (plan) | 360 ps to a tile pin | 446-456 ps estimated at floorplan, open | `runs/top_place.rst` |
 
+### Open items
+
+- Clock plan: the tile is 73.98 um tall instead of the planned 50 um, so the
+  trunk estimate (446-456 ps at SS) and the tile tree (259-291 ps) together
+  exceed the 595 ps insertion limit. The trunk's double-width rule must also
+  use an allowed M6/M7 width (0.16 um).
+- Port buffers: signoff's electrical check asks for a buffer at every port
+  that switches, and the decision registers drive `dec_data` directly so far.
+- Top: the SRAM clocks, the control section's tree, the scan return down the
+  west strip, hold repair and shift-mode timing are not built or checked yet.
+- Mutants: three survivors that no port can show (see
+  `runs/verification.rst`) stay survivors because signoff's prover left them
+  undecided.
+- Figures through the SRAM pins rest on its typical-only timing view and are
+  estimates.
+- `flow/lib/scan.tcl` and `flow/sinopia_sdm/scan.tcl` repeat the ordering of
+  flops into chains; it should become one procedure.
+
 ## Use
 
 The project needs these tools as installed on the machine: the `signoff`
