@@ -65,11 +65,6 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   set overflow [route_global -end_incremental -allow_congestion -congestion_report_file $congestion_file]
-
-  # the incremental router may print no congestion table, so the count comes from a full route then
-  if {![llength $overflow]} {
-    set overflow [route_global -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_file]
-  }
   if {![llength $overflow]} { error "no congestion total in the global router's output" }
   estimate_parasitics -global_routing
   report_overflow $report "after incremental repair" $overflow
