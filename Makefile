@@ -12,6 +12,9 @@ all: tile-place top-place
 -include flow/tile.mk
 -include flow/top.mk
 -include flow/signoff.mk
+-include flow/check/check.mk
+-include tests/scan/scan.mk
+-include tests/xcheck/xcheck.mk
 
 help:
 	@echo "make test       CI checks (lock, design, bench, mutants, tile placement, early, floorplan)"

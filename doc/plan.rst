@@ -381,13 +381,17 @@ tile. They are shared out as follows at SS.
 At the top, a hand-placed balanced binary tree in the west strip drives the
 16 tile clock pins, which sit at the same offset on every tile's west edge. It
 hangs from a trunk that enters at the south clock port and rises to the
-middle of the column. Every tile pin is then about 870 um of wire from the
-port, which is the least that the farthest tile allows. The trunk and tree
-run on M7 (vertical) and M6 with double width and double spacing. Repeated
-M7 costs about 0.3 ps/um at SS, so the wire alone takes about 260 ps, and
-with the buffers the top's share comes to 330 to 370 ps. The 360 ps limit is
-therefore tight, and the trunk is timed at floorplan, before the tile's
-outline is frozen.
+middle of the column, so every tile pin is the same length of wire from the
+port, about 1,300 um for the 1,288 um column. The trunk and tree run on M7
+(vertical) and M6 at minimum width with double spacing. The extraction rules
+give every width the resistance of the minimum width, so a wider wire would
+only add capacitance. Repeaters are SLVT BUFx12f at most 170 um apart, 26 in
+all with the control's branch. Timed at floorplan with the extracted wire
+figures (12.5 ohm/um and 0.12 fF/um on M7), the trunk reaches the tile pins
+in 412 to 416 ps at SS, above the 360 ps planned when the tile was expected
+to be 50 um tall. With about 220 ps inside a tile, the insertion delay is
+about 630 ps against the 595 ps limit (see the README for the measured
+figure).
 
 The control section's clock is a further branch from the same root, run back
 down with the same wire length and the same repeaters, so that its flops

@@ -83,17 +83,55 @@ tile-cts: $(TILE_BUILD)/cts.odb
 tile-route: $(TILE_BUILD)/groute.odb
 
 $(TILE_BUILD)/cts.hash: $(TILE_BUILD)/place.odb FORCE
-	$(call tile_hash,$(TILE_BUILD)/place.odb flow/sdm_tile/cts.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
+	$(call tile_hash,$(TILE_BUILD)/place.odb flow/sdm_tile/cts.tcl flow/sdm_tile/arrival.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
 
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.hash
 	$(call tile_openroad_route,flow/sdm_tile/cts.tcl,cts)
 	@sed -n "1,/^Startpoint/p" $(TILE_BUILD)/cts.rpt | head -n -1
 
-# detailed route follows in the same run, into route.odb, only from a clean global route near setup closure
 $(TILE_BUILD)/groute.hash: $(TILE_BUILD)/cts.odb FORCE
 	$(call tile_hash,$(TILE_BUILD)/cts.odb flow/sdm_tile/route.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
 
 $(TILE_BUILD)/groute.odb: $(TILE_BUILD)/groute.hash
 	$(call tile_openroad_route,flow/sdm_tile/route.tcl,route)
 	@sed -n "1,/^Startpoint/p" $(TILE_BUILD)/groute.rpt | head -n -1
-	@if [ -f $(TILE_BUILD)/route.rpt ]; then cat $(TILE_BUILD)/route.rpt; fi
+
+.PHONY: tile-droute tile-final tile-views tile-gds
+tile-droute: $(TILE_BUILD)/route.odb
+tile-final: $(TILE_BUILD)/final.odb
+tile-views: $(addprefix $(TILE_BUILD)/views/sdm_tile,.lef .v .spef .gds _ss.lib _tt.lib _ff.lib)
+tile-gds: $(TILE_BUILD)/final.gds
+
+$(TILE_BUILD)/route.hash: $(TILE_BUILD)/groute.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/groute.odb flow/sdm_tile/droute.tcl $(TILE_LIBRARY),$(TILE_TOOLS))
+
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.hash
+	$(call tile_openroad_route,flow/sdm_tile/droute.tcl,droute)
+	@cat $(TILE_BUILD)/route.rpt
+
+$(TILE_BUILD)/final.hash: $(TILE_BUILD)/route.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/route.odb flow/sdm_tile/final.tcl flow/sdm_tile/arrival.tcl constraints/sdm_tile.func.sdc constraints/sdm_tile.shift.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
+
+$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/views/sdm_tile.lef $(TILE_BUILD)/views/sdm_tile.v $(TILE_BUILD)/views/sdm_tile.spef &: $(TILE_BUILD)/final.hash
+	$(call tile_openroad_route,flow/sdm_tile/final.tcl,final)
+	@sed -n "1,/^Startpoint/p" $(TILE_BUILD)/final.rpt | head -n -1
+
+# one session a corner, from the extracted database
+$(TILE_BUILD)/views/sdm_tile_%.lib: $(TILE_BUILD)/final.odb $(TILE_BUILD)/views/sdm_tile.spef flow/sdm_tile/views.tcl
+	CORNER=$(shell echo $* | tr a-z A-Z) openroad -threads 1 -no_init -exit flow/sdm_tile/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
+
+# layout: the routed DEF with the cells' own layouts
+KLAYOUT ?= klayout
+STREAM_LEFS = $(call asap7_files,lef/asap7_tech_1x_201209.lef lef/asap7sc7p5t_28_L_1x_220121a.lef lef/asap7sc7p5t_28_R_1x_220121a.lef lef/asap7sc7p5t_28_SL_1x_220121a.lef)
+STREAM_GDS = $(call asap7_files,gds/asap7sc7p5t_28_L_220121a.gds gds/asap7sc7p5t_28_R_220121a.gds gds/asap7sc7p5t_28_SL_220121a.gds)
+asap7_files = $(addprefix $(FLOW_HOME)/platforms/asap7/,$(1))
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb flow/lib/stream.py
+	$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def=$(TILE_BUILD)/final.def -rd top=sdm_tile \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$@ > $(TILE_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(TILE_BUILD)/logs/gds.log
+
+$(TILE_BUILD)/views/sdm_tile.gds: $(TILE_BUILD)/final.gds
+	cp $< $@

@@ -4,34 +4,34 @@ TOP_THREADS ?= 4
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_RTL ?= rtl/common/sdm_pkg.sv $(filter-out %/sdm_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/ctrl/*.sv) rtl/sinopia_sdm.sv models/fakeregfile_64x64.v $(wildcard rtl/tile/*.sv)
-TILE_ODB ?= build/sdm_tile/place.odb
-TILE_VIEWS ?= $(TOP_BUILD)/tile
-# empty to take the tile database as it stands, without running the tile's stages
-TOP_TILE_DEPS ?= $(TILE_ODB)
+
+# the tile's hand-off views from its routed database; early views from its placed database serve CI
+TILE_VIEWS ?= $(TILE_BUILD)/views
+EARLY_VIEWS := $(TOP_BUILD)/early_views
 TOP_SDC := constraints/sinopia_sdm.func.sdc
 
 TOP_ENV = FLOW_DIR=flow BUILD_DIR=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS)
 TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
 
-.PHONY: top-views top-synth top-floorplan top-place top-trunk
+.PHONY: top-early-views top-synth top-floorplan top-place top-trunk top-cts top-route top-final top-gds
 
-# tile abstract: LEF and one Liberty view per corner, each from its own session
-top-views: $(TOP_BUILD)/tile/sdm_tile.lef $(TOP_BUILD)/tile/sdm_tile_SS.lib $(TOP_BUILD)/tile/sdm_tile_FF.lib
+# early abstract: LEF and one Liberty view per corner, each from its own session
+top-early-views: $(EARLY_VIEWS)/sdm_tile.lef $(EARLY_VIEWS)/sdm_tile_ss.lib $(EARLY_VIEWS)/sdm_tile_ff.lib
 
-$(TOP_BUILD)/tile/sdm_tile.lef: $(TOP_TILE_DEPS) $(TOP_FLOW)/abstract.tcl
-	@mkdir -p $(TOP_BUILD)/tile $(TOP_BUILD)/logs
-	TILE_ODB=$(TILE_ODB) $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_BUILD)/logs/abstract.log
+$(EARLY_VIEWS)/sdm_tile.lef: $(TILE_BUILD)/place.odb $(TOP_FLOW)/abstract.tcl
+	@mkdir -p $(EARLY_VIEWS) $(TOP_BUILD)/logs
+	TILE_ODB=$< VIEWS=$(EARLY_VIEWS) $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_BUILD)/logs/abstract.log
 
-$(TOP_BUILD)/tile/sdm_tile_%.lib: $(TOP_TILE_DEPS) $(TOP_FLOW)/timing_model.tcl constraints/sdm_tile.func.sdc
-	@mkdir -p $(TOP_BUILD)/tile $(TOP_BUILD)/logs
-	TILE_ODB=$(TILE_ODB) CORNER=$* $(TOP_OPENROAD) $(TOP_FLOW)/timing_model.tcl > $(TOP_BUILD)/logs/timing_model_$*.log
+$(EARLY_VIEWS)/sdm_tile_%.lib: $(TILE_BUILD)/place.odb $(TOP_FLOW)/timing_model.tcl constraints/sdm_tile.func.sdc
+	@mkdir -p $(EARLY_VIEWS) $(TOP_BUILD)/logs
+	TILE_ODB=$< VIEWS=$(EARLY_VIEWS) CORNER=$(shell echo $* | tr a-z A-Z) $(TOP_OPENROAD) $(TOP_FLOW)/timing_model.tcl > $(TOP_BUILD)/logs/timing_model_$*.log
 
 top-synth: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TILE_VIEWS)/sdm_tile_SS.lib $(TOP_FLOW)/synth.tcl flow/lib/asap7.tcl
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TILE_VIEWS)/sdm_tile_ss.lib $(TOP_FLOW)/synth.tcl flow/lib/asap7.tcl
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) CLOCK_PERIOD=941 RTL_FILES="$(TOP_RTL)" \
-	  SRAM_LIB=$(TOP_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib TILE_LIB=$(TILE_VIEWS)/sdm_tile_SS.lib \
+	  SRAM_LIB=$(TOP_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib TILE_LIB=$(TILE_VIEWS)/sdm_tile_ss.lib \
 	  yosys -q -l $(TOP_BUILD)/logs/synth.log -c $(TOP_FLOW)/synth.tcl
 	@grep -A3 "Chip area" $(TOP_BUILD)/synth_stat.txt | head -3
 
@@ -55,3 +55,30 @@ $(TOP_BUILD)/reports/trunk.rpt: $(TOP_BUILD)/floorplan.odb $(addprefix $(TOP_FLO
 	@mkdir -p $(TOP_BUILD)/reports
 	$(TOP_OPENROAD) $(TOP_FLOW)/trunk_estimate.tcl > $(TOP_BUILD)/logs/trunk.log
 	@cat $@
+
+top-cts: $(TOP_BUILD)/cts.odb
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TILE_VIEWS)/sdm_tile_ss.lib $(TILE_VIEWS)/sdm_tile_ff.lib \
+  $(addprefix $(TOP_FLOW)/,cts.tcl trunk.tcl tree.tcl) $(TOP_SDC)
+	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/cts.log || { tail -20 $(TOP_BUILD)/logs/cts.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/cts.rpt | head -20
+
+top-route: $(TOP_BUILD)/route.odb
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/logs/route.log || { tail -20 $(TOP_BUILD)/logs/route.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/route.rpt | grep -v "^ "
+
+top-final: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/final.log || { tail -20 $(TOP_BUILD)/logs/final.log; exit 1; }
+
+# the srams' kit view has no layout, so their cells stay empty in the stream
+top-gds: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TILE_VIEWS)/sdm_tile.gds flow/lib/stream.py
+	$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd def=$(TOP_BUILD)/final.def -rd top=sinopia_sdm \
+	  -rd lefs="$(abspath $(STREAM_LEFS) $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef $(TILE_VIEWS)/sdm_tile.lef)" \
+	  -rd gds="$(STREAM_GDS) $(abspath $(TILE_VIEWS)/sdm_tile.gds)" -rd empty='^fakeregfile' -rd out=$@ > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }

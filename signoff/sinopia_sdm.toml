@@ -43,10 +43,11 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.47]
 
+# the chains return from tile 15 down the whole column, and the outputs are read only in shift mode
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_in*"

@@ -75,20 +75,3 @@ report_cells $report
 report_floorplan $report
 report_timing_summary $report
 save_stage groute
-
-# detailed route only from a clean global route within reach of setup
-file delete -force $build_dir/route.odb $build_dir/route.rpt
-set setup_limit -20.0
-set setup_slack [sta::worst_slack -max]
-if {[lindex $overflow 2] > 0 || $setup_slack < $setup_limit} {
-  set out [open $report a]
-  puts $out [format "\ndetailed route skipped: overflow %d, setup wns %.1f ps" [lindex $overflow 2] $setup_slack]
-  close $out
-} else {
-  set drc_file $build_dir/route_drc.rpt
-  detailed_route -output_drc $drc_file -top_routing_layer $max_routing_layer -droute_end_iter 40 -verbose 1
-  set out [open $build_dir/route.rpt w]
-  puts $out "drc           [drt::detailed_route_num_drvs] violations after detailed route"
-  close $out
-  save_stage route
-}

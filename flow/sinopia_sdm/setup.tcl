@@ -27,6 +27,6 @@ proc read_timing {} {
   load_libraries
   foreach corner {SS FF} {
     read_liberty -corner $corner $sram_lib
-    read_liberty -corner $corner $tile_views/sdm_tile_$corner.lib
+    read_liberty -corner $corner $tile_views/sdm_tile_[string tolower $corner].lib
   }
 }

@@ -9,7 +9,7 @@ foreach lib [asap7_libs $corner] {
 read_db $::env(TILE_ODB)
 
 # the tile's own constraints less its port drivers, which the model would count into every arc
-set views $::env(BUILD_DIR)/tile
+set views $::env(VIEWS)
 set sdc $views/sdm_tile.model.sdc
 set source [open constraints/sdm_tile.func.sdc]
 set copy [open $sdc w]
@@ -25,4 +25,5 @@ unset_case_analysis [get_ports scan_en]
 
 source $asap7_dir/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name sdm_tile_$corner -cell_name sdm_tile $views/sdm_tile_$corner.lib
+set name sdm_tile_[string tolower $corner]
+write_timing_model -library_name $name -cell_name sdm_tile $views/$name.lib

@@ -5,8 +5,9 @@ source $::env(FLOW_DIR)/sinopia_sdm/tree.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_buffer [[ord::get_db] findMaster [asap7_cell BUFx12f]]
-set repeater_spacing 240.0
+# slvt repeaters 170 um apart gave the shortest trunk at SS (412 to 416 ps, against 486 in lvt at 240 um)
+set trunk_buffer [[ord::get_db] findMaster [asap7_cell BUFx12f SL]]
+set repeater_spacing 170.0
 set clock_tree [dict create prefix clock_trunk master $trunk_buffer x 4.536 spacing $repeater_spacing rows 0]
 
 # tile clock pins by lane

@@ -24,8 +24,9 @@ foreach lane $lanes {
   dict set tile_roots $lane "$tree_last/A"
 }
 
-# wire model of the trunk: double width and spacing, M6 across and M7 up the strip
-set_wire_rc -clock -h_resistance 5.93e-3 -h_capacitance 0.16 -v_resistance 6.25e-3 -v_capacitance 0.15
+# wire model of the trunk, M6 across and M7 up the strip. The extraction rules give every width the
+# minimum width's resistance, so the trunk is drawn at minimum width with double spacing
+set_wire_rc -clock -h_resistance 11.9e-3 -h_capacitance 0.13 -v_resistance 12.5e-3 -v_capacitance 0.12
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
 
@@ -42,7 +43,7 @@ proc arrival_range {pin corner} {
 
 set report [open $build/reports/trunk.rpt w]
 puts $report "clock trunk estimate: $trunk_buffers [$trunk_buffer getName], repeaters at most $repeater_spacing um apart, each tile pin loaded by one more"
-puts $report "wire: M7 6.25 ohm/um 0.15 fF/um, M6 5.93 ohm/um 0.16 fF/um (double width and spacing), 5% derates"
+puts $report "wire: M7 12.5 ohm/um 0.12 fF/um, M6 11.9 ohm/um 0.13 fF/um (minimum width, double spacing), 5% derates"
 puts $report [format "%-24s %8s %8s %8s %8s" sink "SS early" "SS late" "FF early" "FF late"]
 set sinks {}
 foreach lane $lanes {

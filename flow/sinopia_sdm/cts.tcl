@@ -1,0 +1,79 @@
+source $::env(FLOW_DIR)/sinopia_sdm/setup.tcl
+
+read_timing
+read_db $build/place.odb
+read_constraints
+set block [ord::get_db_block]
+set report $build/reports/cts.rpt
+file mkdir $build/reports
+file delete $report
+
+# hand-placed trunk to the tile pins and the control section's branch point
+source $::env(FLOW_DIR)/sinopia_sdm/trunk.tcl
+create_ndr -name clock_trunk -spacing {*2}
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]] || $net eq $clock_net} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    if {$net ne $control_branch} { set_dont_touch [get_nets [$net getName]] }
+  }
+}
+detailed_placement
+
+# the srams come off the tree, which would otherwise clock them well ahead of the flops
+set sram_clock_pins {}
+foreach iterm [$control_branch getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# control section's tree below its branch point, gated nets listed so that they get a tree too
+set control_nets [list [$control_branch getName]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} { lappend control_nets [$gated getName] }
+}
+set_wire_rc -clock -layer M5
+set clock_buffer [asap7_cell BUFx12f SL]
+clock_tree_synthesis -clk_nets [join $control_nets " "] \
+  -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable
+
+# each sram clock pin joins the leaf net whose buffer is nearest
+proc nearest_leaf {iterm} {
+  lassign [tree_center [$iterm getBBox]] x y
+  set best ""
+  set best_distance 1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    lassign [tree_center [$inst getBBox]] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$best eq ""} { error "no leaf buffer for [[$iterm getInst] getName]" }
+  return $best
+}
+foreach iterm $sram_clock_pins {
+  $iterm connect [nearest_leaf $iterm]
+}
+
+# budgets from the mean arrival, repair at SS, then hold at both corners
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_timing_summary $report 0
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_summary $report
+save_stage cts

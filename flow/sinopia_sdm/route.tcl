@@ -1,0 +1,59 @@
+source $::env(FLOW_DIR)/sinopia_sdm/setup.tcl
+
+read_timing
+read_db $build/cts.odb
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set report $build/reports/route.rpt
+file delete $report
+
+# trunk and broadcast trees climb to M6 and M7; M3 stays closed in the west strip as in placement
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set tile_west [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sdm_tile"} {
+    set tile_west [expr {min($tile_west, [lindex [$inst getLocation] 0] / double([$block getDbUnitsPerMicron]))}]
+  }
+}
+set_global_routing_region_adjustment [list 0 0 $tile_west [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]] \
+  -layer M3 -adjustment 1.0
+global_route -resistance_aware -critical_nets_percentage 10 -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_timing_summary $report 0
+
+# repair on global-route parasitics
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_timing_summary $report 0
+save_stage groute
+
+# detailed route, antennas, fill
+set route_args [list -output_drc $build/reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+set fill_cells {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_cells [asap7_cell $name]
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set out [open $report a]
+puts $out "drc           [drt::detailed_route_num_drvs] violations after detailed route"
+puts $out "antennas      [check_antennas] violating nets after $antenna_rounds repair rounds"
+close $out
+save_stage route
