@@ -96,8 +96,9 @@ $(TILE_BUILD)/groute.odb: $(TILE_BUILD)/groute.hash
 	$(call tile_openroad_route,flow/sdm_tile/route.tcl,route)
 	@sed -n "1,/^Startpoint/p" $(TILE_BUILD)/groute.rpt | head -n -1
 
-.PHONY: tile-droute tile-final tile-views tile-gds
+.PHONY: tile-droute tile-eco tile-final tile-views tile-gds
 tile-droute: $(TILE_BUILD)/route.odb
+tile-eco: $(TILE_BUILD)/eco.odb
 tile-final: $(TILE_BUILD)/final.odb
 tile-views: $(addprefix $(TILE_BUILD)/views/sdm_tile,.lef .v .spef .gds _ss.lib _tt.lib _ff.lib)
 tile-gds: $(TILE_BUILD)/final.gds
@@ -109,8 +110,16 @@ $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.hash
 	$(call tile_openroad_route,flow/sdm_tile/droute.tcl,droute)
 	@cat $(TILE_BUILD)/route.rpt
 
-$(TILE_BUILD)/final.hash: $(TILE_BUILD)/route.odb FORCE
-	$(call tile_hash,$(TILE_BUILD)/route.odb flow/sdm_tile/final.tcl flow/sdm_tile/arrival.tcl constraints/sdm_tile.func.sdc constraints/sdm_tile.shift.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
+# port buffers by ECO on the routed database
+$(TILE_BUILD)/eco.hash: $(TILE_BUILD)/route.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/route.odb flow/sdm_tile/eco.tcl $(TILE_LIBRARY),$(TILE_TOOLS))
+
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.hash
+	$(call tile_openroad_route,flow/sdm_tile/eco.tcl,eco)
+	@cat $(TILE_BUILD)/eco.rpt
+
+$(TILE_BUILD)/final.hash: $(TILE_BUILD)/eco.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/eco.odb flow/sdm_tile/final.tcl flow/sdm_tile/arrival.tcl constraints/sdm_tile.func.sdc constraints/sdm_tile.shift.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
 
 $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/views/sdm_tile.lef $(TILE_BUILD)/views/sdm_tile.v $(TILE_BUILD)/views/sdm_tile.spef &: $(TILE_BUILD)/final.hash
 	$(call tile_openroad_route,flow/sdm_tile/final.tcl,final)

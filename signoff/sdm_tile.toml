@@ -15,6 +15,11 @@ sdc = ["constraints/sdm_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/sdm_tile.shift.sdc"]
 
+# the bench runs the whole block, whose control section holds the srams
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,11 +2,19 @@ source flow/lib/stage.tcl
 source flow/sdm_tile/setup.tcl
 source flow/sdm_tile/arrival.tcl
 
-open_stage route
+open_stage eco
 set views $build_dir/views
 file mkdir $views
 set report $build_dir/final.rpt
 file delete $report
+
+# output port buffers in slvt, which needs no new wires: in rvt they cost ld_out_data 7 ps of setup
+set fast_buffer [[ord::get_db] findMaster [asap7_cell BUFx2 SL]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match output* [$inst getName]] && [[$inst getMaster] getName] eq [asap7_cell BUFx2 R]} {
+    $inst swapMaster $fast_buffer
+  }
+}
 
 # database, DEF, netlist and abstract before extraction, which drops the router's patches
 save_stage final

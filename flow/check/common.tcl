@@ -1,0 +1,237 @@
+source [file dirname [file normalize [info script]]]/../lib/asap7.tcl
+
+proc input_file {variable} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    error "$variable is not set"
+  }
+  set path $::env($variable)
+  if {![file readable $path]} {
+    error "$variable: $path is missing"
+  }
+  return $path
+}
+
+proc read_corner_libraries {corner} {
+  foreach lib [asap7_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+# every leaf cell must have a timing view, except taps, fill and decaps
+proc check_black_boxes {} {
+  set missing {}
+  set instances [sta::leaf_instance_iterator]
+  while {[$instances has_next]} {
+    set inst [$instances next]
+    if {[$inst liberty_cell] ne "NULL"} continue
+    set name [[$inst cell] name]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      dict incr missing $name
+    }
+  }
+  $instances finish
+  if {[dict size $missing]} {
+    error "cells without a timing view: $missing"
+  }
+}
+
+proc tile_instances {} {
+  set tiles [get_cells -quiet -filter "ref_name == sdm_tile" *]
+  set names [lsort -dictionary [lmap tile $tiles { get_full_name $tile }]]
+  set expected {}
+  for {set k 0} {$k < 16} {incr k} {
+    lappend expected "g_tile\[$k\].u_tile"
+  }
+  if {$names ne [lsort -dictionary $expected]} {
+    error "expected the tiles $expected, found [llength $names]: $names"
+  }
+  return $tiles
+}
+
+proc ps {seconds} {
+  return [format %.2f [sta::time_sta_ui $seconds]]
+}
+
+# property values come in ps, with INF where no path is constrained
+proc property_ps {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e20} { return "" }
+  return $value
+}
+
+proc arrival_ps {pin side} {
+  set best ""
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path $vertex $side]
+    if {$path eq "NULL"} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$best eq "" || ($side eq "max" ? $time > $best : $time < $best)} { set best $time }
+  }
+  return $best
+}
+
+proc extreme {values side} {
+  set values [lsearch -all -inline -not -exact $values ""]
+  if {![llength $values]} { return "" }
+  return [format %.2f [tcl::mathfunc::$side {*}$values]]
+}
+
+proc leaf_pins {net} {
+  set found {}
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_leaf]} { lappend found $pin }
+  }
+  $pins finish
+  return $found
+}
+
+# the loads that time a tile pin: inside the tile behind an input, outside it behind an output
+proc boundary_loads {pin} {
+  set tile [get_full_name [$pin instance]]/
+  set loads {}
+  if {[get_property $pin direction] eq "input"} {
+    foreach load [leaf_pins [[$pin term] net]] {
+      if {[$load is_load]} { lappend loads $load }
+    }
+  } else {
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {!([$other is_leaf] || [$other is_top_level_port]) || ![$other is_load]} continue
+      if {[string first $tile [get_full_name $other]] == 0} continue
+      lappend loads $other
+    }
+    $pins finish
+  }
+  return $loads
+}
+
+# worst setup and hold slack and the arrival window at each tile pin but the clock, in ps.
+# in the flat design a pin takes the worst of its boundary loads; on a macro it is timed itself
+proc write_tile_pins {file tiles} {
+  set out [open $file.tmp w]
+  puts $out "pin\tdirection\tloads\tsetup\thold\tarrival_max\tarrival_min"
+  foreach tile $tiles {
+    set pins [$tile pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin port_name] eq "clk" || [$pin is_pwr_gnd]} continue
+      set direction [get_property $pin direction]
+      if {[$pin is_hierarchical]} {
+        set points [boundary_loads $pin]
+        set loads [llength $points]
+      } else {
+        set points [list $pin]
+        set loads [expr {$direction eq "output" ? [llength [boundary_loads $pin]] : "-"}]
+      }
+      set row [list [get_full_name $pin] $direction $loads]
+      lappend row [extreme [lmap point $points { property_ps $point slack_max }] min]
+      lappend row [extreme [lmap point $points { property_ps $point slack_min }] min]
+      lappend row [extreme [lmap point $points { arrival_ps $point max }] max]
+      lappend row [extreme [lmap point $points { arrival_ps $point min }] min]
+      puts $out [join $row \t]
+    }
+    $pins finish
+  }
+  close $out
+  file rename -force $file.tmp $file
+}
+
+proc drives_load {driver} {
+  set found 0
+  set pins [$driver connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {([$pin is_leaf] || [$pin is_top_level_port]) && [$pin is_load]} { set found 1 }
+  }
+  $pins finish
+  return $found
+}
+
+# drivers without parasitics, leaving out outputs that drive nothing (the tree's dummy loads)
+proc unannotated_drivers {file} {
+  report_parasitic_annotation -report_unannotated > $file
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+  set counts {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+      dict set counts $section 0
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name] || $section eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [[sta::top_instance] find_pin $name] }
+    if {$pin eq "NULL"} { error "unannotated driver $name not found" }
+    if {$section eq "unannotated" && ![drives_load $pin]} continue
+    dict incr counts $section
+  }
+  if {[dict size $counts] != 2} { error "no driver counts in the parasitic annotation report" }
+  return $counts
+}
+
+proc write_timing_summary {file} {
+  set counts [unannotated_drivers $file.annotation]
+  set out [open $file.tmp w]
+  puts $out "setup_wns\t[ps [sta::worst_slack_cmd max]]"
+  puts $out "setup_tns\t[ps [sta::total_negative_slack_cmd max]]"
+  puts $out "hold_wns\t[ps [sta::worst_slack_cmd min]]"
+  puts $out "hold_tns\t[ps [sta::total_negative_slack_cmd min]]"
+  puts $out "unannotated_drivers\t[dict get $counts unannotated]"
+  puts $out "partially_annotated_drivers\t[dict get $counts {partially unannotated}]"
+  puts $out "mean_arrival\t[format %.2f [mean_clock_arrival clk]]"
+  close $out
+  file rename -force $file.tmp $file
+}
+
+proc register_set {pins} {
+  set registers {}
+  dict for {pin corners} $pins {
+    dict set registers [get_full_name [$pin instance]] $pin
+  }
+  return $registers
+}
+
+# the register behind a decision pin, through buffers and inverters; empty if logic intervenes
+proc register_behind {net registers} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [leaf_pins $net] {
+      if {[$pin is_driver]} { set driver $pin }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver instance]
+    set name [get_full_name $inst]
+    if {[dict exists $registers $name]} { return [dict get $registers $name] }
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} { return "" }
+    set net "NULL"
+    set pins [$inst pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[get_property $pin direction] eq "input"} { set net [$pin net] }
+    }
+    $pins finish
+  }
+  return ""
+}
+
+# mean of early and late arrival, the measure that the port budgets use
+proc clock_arrival_ps {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict size $arrivals]} { return "" }
+  return [ps [lindex [dict values [lindex [dict values $arrivals] 0]] 0]]
+}
+
+# the clock cells right behind a clock pin stand for the pin
+proc clock_pin_arrival {net} {
+  set times {}
+  foreach pin [leaf_pins $net] {
+    if {[$pin is_load]} { lappend times [clock_arrival_ps $pin] }
+  }
+  return [extreme $times min]
+}
