@@ -54,6 +54,33 @@ typical-only timing view and are estimates.
      - 0
      - not run
      - 6,878
+   * - tile, detailed route and extraction
+     - tile_route
+     - GDS and views, whole signoff run
+     - +3.1
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 6,878
+   * - tile, port buffers on the routed database
+     - tile_route
+     - GDS and views, whole signoff run
+     - +2.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 6,915
+   * - top on the routed tile's views
+     - top_route
+     - global route with repair; detailed route stopped
+     - -30.8
+     - -293.4
+     - +10.0
+     - 0
+     - not run
+     - 
    * - top on the placed tile's abstract
      - top_place
      - detailed placement, global route for parasitics
@@ -82,8 +109,11 @@ typical-only timing view and are estimates.
      - 
      - 
 
-The tile has been through its clock tree and global routing. No level has
-been through detailed routing, GDS or a whole ``signoff run`` yet.
+The tile has been routed to GDS and through whole ``signoff run``\ s; the
+top has reached global route. Slack figures of the routed rows are on
+extracted parasitics with propagated clocks. ``signoff.csv`` holds the
+figures of the last recorded signoff run and is written by ``signoff run
+--record``.
 
 The placed tile, from ``build/sdm_tile/place.odb`` (cells, taps and the M5
 supply straps; the west edge carries the symbol and decision pins):

@@ -90,6 +90,13 @@ at FF in the flow's two-corner session). The tile now has 52,923 cells, 20.0%
 SLVT and 6,915 um^2 of cells, and its insertion delay is unchanged (232 to
 269 ps at SS).
 
+A second whole run on the final database with the port buffers (commit
+d85387f, ``signoff run signoff/sdm_tile.toml --record``) passed 26 checks,
+electrical among them, with setup +2.6 ps at SS, hold +2.8 ps at FF, 19.3 mW
+and 0 DRC errors. It failed only ``record``, because the run read a pending
+row for ``record`` that had been removed from ``signoff/pending`` while it
+ran. Its figures are in ``runs/signoff.csv``, written by that run.
+
 The routed tile before the port buffers, from ``build/sdm_tile/final.def``:
 
 .. image:: sdm_tile_route.png

@@ -1,0 +1,15 @@
+name,figure,value
+sdm_tile,bench_cycles,13662
+sdm_tile,bench_symbols_per_cycle,16
+sdm_tile,cell_area_um2,6914.96
+sdm_tile,core_area_um2,10471.4
+sdm_tile,die_area_um2,10946.1
+sdm_tile,excepted_endpoints,0
+sdm_tile,exceptions,2
+sdm_tile,hold_slack_ns,0.002761
+sdm_tile,period_ns,0.941
+sdm_tile,power_mw,19.3264
+sdm_tile,setup_slack_ns,0.002583
+sdm_tile,synth_cells,44928
+sdm_tile,timed_endpoints,19408
+sdm_tile,wire_length_um,183724

@@ -14,46 +14,59 @@ The design is built on ASAP7 as two levels: `sdm_tile`, a hard macro placed 16
 times in one column, and `sinopia_sdm`, the top with the control section, its
 two 64x64 SRAMs and the clock and broadcast distribution.
 
-![placed tile](runs/sdm_tile_place.png)
+![routed tile](runs/sdm_tile_route.png)
 
-The placed tile (147.96 x 73.98 um) with its M5 supply straps.
+The routed tile (147.96 x 73.98 um), before its port buffers were added.
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size at 941 ps,
-and the tile has been through its clock tree and global routing (overflow 0,
-setup WNS -22.6 ps at SS, hold +4.6 ps at FF). No level has been through
-detailed routing, GDS or a whole `signoff run` yet. Figures below come from the runs recorded in `runs/`.
+The design is not signed off. The tile is routed, extracted and streamed to
+GDS, with its hand-off views (LEF, GDS, Liberty at SS, TT and FF, netlist,
+SPEF, SDC), and has been through whole `signoff run`s. The top has been
+through its clock trunk, its control tree and global routing on the routed
+tile's views. Its first detailed route was stopped before the end, so the top
+has no GDS or signoff run yet. Figures come from the runs recorded in
+`runs/`, on the databases of commits 751fe86 (top) and d85387f (tile).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 941 ps | tile placed: setup WNS -7.9 ps, TNS -225 ps | tile placement, `runs/tile_place.rst` |
-| | | top placed on the tile's abstract: +6.3 ps, TNS 0 | top placement, `runs/top_place.rst` |
+| Clock, SS 0.63 V 100 C | 941 ps | tile routed and extracted (signoff): setup +2.6 ps, hold +2.8 ps at FF | `runs/tile_route.rst` |
+| | | top at global route: setup -30.8 ps, TNS -293 ps, hold +10.0 ps | `runs/top_route.rst` |
 | Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | bench, `runs/verification.rst` |
 | Latency | at most 8 to decisions, 14 to LLRs | 7 and 13, checked in every bench cycle | bench |
-| Tile cells | ceiling 54,000 (estimate 27,000) | 44,928 after synthesis, 49,955 placed | tile placement |
-| Control cells | ceiling 34,000 (estimate 17,000) | 20,195 after synthesis | top placement |
+| Tile cells | ceiling 54,000 (estimate 27,000) | 44,928 after synthesis, 52,923 routed | `runs/tile_route.rst` |
+| Control cells | ceiling 34,000 (estimate 17,000) | 20,195 after synthesis | `runs/top_place.rst` |
 | CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | `runs/tile_candidates.rst` |
-| SLVT share | at most 35% at each level | tile 14.9% placed, control 6.8% placed | tile and top placement |
-| Tile outline | twice as wide as tall, 58% at start | 147.96 x 73.98 um, 58.0% at start | tile placement |
-| Channels | at most 10 um | 3.78 um (die 161.08 x 1288.44 um) | top placement |
+| SLVT share | at most 35% at each level | tile 20.0% routed, control 6.8% placed | tile route, top placement |
+| Tile outline | twice as wide as tall, 58% at start | 147.96 x 73.98 um, 58.0% at start, 66.0% routed | `runs/tile_route.rst` |
+| Channels | at most 10 um | 3.78 um (die 161.08 x 1288.44 um) | `runs/top_place.rst` |
 | Coverage | 90% of lines and branches | 99.56% and 98.87% | `runs/verification.rst` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `runs/verification.rst` |
-| Tile insertion delay and skew at SS | 350 ps, 80 ps | 259-291 ps, 31.8 ps | `runs/tile_cts.rst` |
-| Insertion delay to any flop | 595 ps | about 740 ps estimated (trunk plus tile tree), open | `runs/tile_cts.rst` |
-| Top skew, hold at the top, IR drop, DRC, LVS | see the limits files | not run | |
-| Clock trunk at SS (plan) | 360 ps to a tile pin | 446-456 ps estimated at floorplan, open | `runs/top_place.rst` |
+| Tile insertion delay and skew at SS | 350 ps, 80 ps | 232-269 ps (mean 251), 40.8 ps (signoff) | `runs/tile_route.rst` |
+| Insertion delay to any flop | 595 ps | about 725-768 ps at the top's global route, open | `runs/top_route.rst` |
+| Skew overall | 100 ps | about 155 ps between control and tile flops, open | `runs/top_route.rst` |
+| Tile IR drop | 1.5% (block's share of 3%) | 0.49% | `runs/tile_route.rst` |
+| Tile DRC, LVS, routing | no error | pass | `runs/tile_route.rst` |
+| Tile signoff | SIGNOFF PASS | 26 checks passed; the one failure was a stale pending row (`record`), since removed | `runs/tile_route.rst` |
+| Top DRC, LVS, IR drop, hold | see the limits files | not run | |
 
 ### Open items
 
-- Clock plan: the tile is 73.98 um tall instead of the planned 50 um, so the
-  trunk estimate (446-456 ps at SS) and the tile tree (259-291 ps) together
-  exceed the 595 ps insertion limit. The trunk's double-width rule must also
-  use an allowed M6/M7 width (0.16 um).
-- Port buffers: signoff's electrical check asks for a buffer at every port
-  that switches, and the decision registers drive `dec_data` directly so far.
-- Top: the SRAM clocks, the control section's tree, the scan return down the
-  west strip, hold repair and shift-mode timing are not built or checked yet.
+- Clock insertion: at the top's global route the tile pins see the clock at
+  493-499 ps at SS, and the tile's own tree adds 232-269 ps, about 170 ps over
+  the 595 ps limit. The extraction rules give every wire width the minimum
+  width's resistance, so a wider trunk does not help; the column of 1,288 um
+  needs about 450 ps of repeated M7 at the least. Meeting 595 ps needs a tile
+  tree of about 140 ps from its pin (`runs/top_route.rst`).
+- Overall skew: the control section's flops arrive about 80 ps ahead of the
+  tile flops on the mean at SS, and hold repair after the top's tree added 5,039
+  buffers. The control's branch point must move later by the tile tree's
+  delay.
+- The top's detailed route: its first pass took 70 minutes at 6 threads and
+  left 8,588 violations; the run was stopped in its second pass.
+- The broadcast and trunk buffers carry the same names as their output nets,
+  which makes SPEF node names like `broadcast_ctl_acc_116:0` ambiguous to
+  the timer's reader; the output nets need names of their own.
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
@@ -61,6 +74,7 @@ detailed routing, GDS or a whole `signoff run` yet. Figures below come from the 
   estimates.
 - `flow/lib/scan.tcl` and `flow/sinopia_sdm/scan.tcl` repeat the ordering of
   flops into chains; it should become one procedure.
+- CI (`make test`) takes about 36 minutes, above the 20-minute aim.
 
 ## Use
 
@@ -71,11 +85,17 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench and mutants, the tile through placement, the floorplan and scan check, and `signoff --early` on both levels |
+| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench, coverage and mutants, the tile through placement, the floorplan and scan check, and `signoff --early` on both levels |
 | `make cases` | stimulus and expected outputs of every bench run, from the reference model |
 | `make bench` | the bench on the RTL with Verilator, outside signoff |
 | `make tile-place`, `make top-place` | each level through placement; every stage saves a database under `build/` |
 | `make tile-check` | the tile's floorplan and scan targets on its placed database |
+| `make tile-droute`, `tile-eco`, `tile-final`, `tile-views`, `tile-gds` | the tile's detailed route, port buffers, extraction, hand-off views (under `build/sdm_tile/views`) and GDS |
+| `make top-cts`, `top-route`, `top-final`, `top-gds` | the top's clock trunk and tree, routing, extraction and GDS on the tile's views |
+| `make scan-check` | shift simulation through every scan chain of the tile and the top |
+| `make xcheck` | four-state Icarus run: no output unknown after reset |
+| `make checks` | flat timing across the hierarchy, model against flat timing at the tile ports, clock tree, cell share and utilization |
+| `make signoff` | every level to GDS, both `signoff run`s and the checks above |
 
 `build/` may be a link to a folder elsewhere; it is not part of the repository.
 
