@@ -53,7 +53,7 @@ set control_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max [expr {$period / 2}] $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
-# scan outputs are read only in shift mode, and the chains return from tile 15 down the column, so here they get the whole cycle
+# scan outputs are read only in shift mode, and the chains return from tile 15 down the column, so here they get nearly the whole cycle
 set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -max 50 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

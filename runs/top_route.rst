@@ -38,6 +38,10 @@ net after it.
      - +10.0
      - 0
 
+The run gave ``scan_out`` no output delay in the functional mode. Signoff's
+sdc check wants a positive budget there, so the functional SDC now gives it
+50 ps, which this run has not seen.
+
 After the tree, the worst paths were the scan returns from tile 15 down the
 west strip to ``scan_out`` in the functional mode. Repair at global route
 sized them up, and the remaining worst paths are the control broadcast into

@@ -47,7 +47,7 @@ input_ns = [0.0, 0.47]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.05]
 
 [[timing.port]]
 name = "scan_in*"
