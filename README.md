@@ -72,8 +72,11 @@ has no GDS or signoff run yet. Figures come from the runs recorded in
   undecided.
 - Figures through the SRAM pins rest on its typical-only timing view and are
   estimates.
-- `flow/lib/scan.tcl` and `flow/sinopia_sdm/scan.tcl` repeat the ordering of
-  flops into chains; it should become one procedure.
+- Repeated script lines: the ordering of flops into chains
+  (`flow/lib/scan.tcl`, `flow/sinopia_sdm/scan.tcl`), the fill-cell list
+  (`flow/sdm_tile/droute.tcl`, `flow/sdm_tile/eco.tcl`) and the west strip's
+  M3 closure (`flow/sinopia_sdm/place.tcl`, `flow/sinopia_sdm/route.tcl`)
+  should each become one procedure.
 - CI (`make test`) takes about 36 minutes, above the 20-minute aim.
 
 ## Use
