@@ -1,6 +1,8 @@
 TOP_BUILD := build/sinopia_sdm
 TOP_FLOW := flow/sinopia_sdm
 TOP_THREADS ?= 4
+# detailed routing repeats exactly only at one thread count
+TOP_ROUTE_THREADS ?= 8
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_RTL ?= rtl/common/sdm_pkg.sv $(filter-out %/sdm_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/ctrl/*.sv) rtl/sinopia_sdm.sv models/fakeregfile_64x64.v $(wildcard rtl/tile/*.sv)
@@ -13,7 +15,7 @@ TOP_SDC := constraints/sinopia_sdm.func.sdc
 TOP_ENV = FLOW_DIR=flow BUILD_DIR=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS)
 TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
 
-.PHONY: top-early-views top-synth top-floorplan top-place top-trunk top-cts top-route top-final top-gds
+.PHONY: top-early-views top-synth top-floorplan top-place top-trunk top-cts top-groute top-route top-final top-gds
 
 # early abstract: LEF and one Liberty view per corner, each from its own session
 top-early-views: $(EARLY_VIEWS)/sdm_tile.lef $(EARLY_VIEWS)/sdm_tile_ss.lib $(EARLY_VIEWS)/sdm_tile_ff.lib
@@ -63,11 +65,18 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TILE_VIEWS)/sdm_tile_ss.lib $(TIL
 	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/cts.log || { tail -20 $(TOP_BUILD)/logs/cts.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/cts.rpt | head -20
 
+top-groute: $(TOP_BUILD)/groute.odb
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(addprefix $(TOP_FLOW)/,groute.tcl) $(TOP_SDC)
+	$(TOP_OPENROAD) $(TOP_FLOW)/groute.tcl > $(TOP_BUILD)/logs/groute.log || { tail -20 $(TOP_BUILD)/logs/groute.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/groute.rpt | grep -v "^ "
+
 top-route: $(TOP_BUILD)/route.odb
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl
-	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/logs/route.log || { tail -20 $(TOP_BUILD)/logs/route.log; exit 1; }
-	@cat $(TOP_BUILD)/reports/route.rpt | grep -v "^ "
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_FLOW)/droute.tcl
+	$(TOP_ENV) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/droute.tcl > $(TOP_BUILD)/logs/droute.log \
+	  || { tail -20 $(TOP_BUILD)/logs/droute.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/route.rpt
 
 top-final: $(TOP_BUILD)/final.odb
 

@@ -28,7 +28,8 @@ proc tree_stage {tree net x y} {
   $buffer setLocation [expr {round($left * $tree_dbu)}] [expr {round(($core_y + $row * 0.27) * $tree_dbu)}]
   $buffer setPlacementStatus FIRM
   [$buffer findITerm A] connect $net
-  set out [odb::dbNet_create $tree_block "${prefix}_$tree_count"]
+  # the net takes a name apart from its buffer, so that SPEF node names stay unambiguous
+  set out [odb::dbNet_create $tree_block "${prefix}_net_$tree_count"]
   $out setSigType [$net getSigType]
   [$buffer findITerm Y] connect $out
   incr tree_count

@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
-set report $build/reports/route.rpt
+set report $build/reports/groute.rpt
 file delete $report
 
 # trunk and broadcast trees climb to M6 and M7; M3 stays closed in the west strip as in placement
@@ -34,26 +34,3 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_timing_summary $report 0
 save_stage groute
-
-# detailed route, antennas, fill
-set route_args [list -output_drc $build/reports/route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells [asap7_cell $name]
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
-set out [open $report a]
-puts $out "drc           [drt::detailed_route_num_drvs] violations after detailed route"
-puts $out "antennas      [check_antennas] violating nets after $antenna_rounds repair rounds"
-close $out
-save_stage route

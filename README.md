@@ -75,7 +75,7 @@ has no GDS or signoff run yet. Figures come from the runs recorded in
 - Repeated script lines: the ordering of flops into chains
   (`flow/lib/scan.tcl`, `flow/sinopia_sdm/scan.tcl`), the fill-cell list
   (`flow/sdm_tile/droute.tcl`, `flow/sdm_tile/eco.tcl`) and the west strip's
-  M3 closure (`flow/sinopia_sdm/place.tcl`, `flow/sinopia_sdm/route.tcl`)
+  M3 closure (`flow/sinopia_sdm/place.tcl`, `flow/sinopia_sdm/groute.tcl`)
   should each become one procedure.
 - CI (`make test`) takes about 36 minutes, above the 20-minute aim.
 
