@@ -97,7 +97,7 @@ and 0 DRC errors. It failed only ``record``, because the run read a pending
 row for ``record`` that had been removed from ``signoff/pending`` while it
 ran. Its figures are in ``runs/signoff.csv``, written by that run.
 
-A third whole run on the same database (commit b4c4c53, whose tile inputs are
+A third whole run on the same database (commit 076173f, whose tile inputs are
 those of d85387f; ``signoff run signoff/sdm_tile.toml -j 4 --record``) ended
 in ``SIGNOFF PASS sdm_tile: 26 passed``, with frozen, macros, antenna,
 rebuilt, levels, goals, faults and record not applicable. Its figures equal

@@ -47,7 +47,7 @@ has no GDS or signoff run yet. Figures come from the runs recorded in
 | Skew overall | 100 ps | about 155 ps between control and tile flops, open | `runs/top_route.rst` |
 | Tile IR drop | 1.5% (block's share of 3%) | 0.49% | `runs/tile_route.rst` |
 | Tile DRC, LVS, routing | no error | pass | `runs/tile_route.rst` |
-| Tile signoff | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (commit b4c4c53, same tile database as d85387f) | `runs/tile_route.rst` |
+| Tile signoff | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (commit 076173f, same tile database as d85387f) | `runs/tile_route.rst` |
 | Top DRC, LVS, IR drop, hold | see the limits files | not run | |
 
 ### Open items
