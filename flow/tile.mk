@@ -104,7 +104,7 @@ tile-views: $(addprefix $(TILE_BUILD)/views/sdm_tile,.lef .v .spef .gds _ss.lib 
 tile-gds: $(TILE_BUILD)/final.gds
 
 $(TILE_BUILD)/route.hash: $(TILE_BUILD)/groute.odb FORCE
-	$(call tile_hash,$(TILE_BUILD)/groute.odb flow/sdm_tile/droute.tcl $(TILE_LIBRARY),$(TILE_TOOLS))
+	$(call tile_hash,$(TILE_BUILD)/groute.odb flow/sdm_tile/droute.tcl flow/lib/route.tcl $(TILE_LIBRARY),$(TILE_TOOLS))
 
 $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.hash
 	$(call tile_openroad_route,flow/sdm_tile/droute.tcl,droute)
@@ -112,7 +112,7 @@ $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.hash
 
 # port buffers by ECO on the routed database
 $(TILE_BUILD)/eco.hash: $(TILE_BUILD)/route.odb FORCE
-	$(call tile_hash,$(TILE_BUILD)/route.odb flow/sdm_tile/eco.tcl $(TILE_LIBRARY),$(TILE_TOOLS))
+	$(call tile_hash,$(TILE_BUILD)/route.odb flow/sdm_tile/eco.tcl flow/lib/route.tcl $(TILE_LIBRARY),$(TILE_TOOLS))
 
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.hash
 	$(call tile_openroad_route,flow/sdm_tile/eco.tcl,eco)

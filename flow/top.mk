@@ -73,7 +73,7 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(addprefix $(TOP_FLOW)/,groute.tc
 
 top-route: $(TOP_BUILD)/route.odb
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_FLOW)/droute.tcl
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_FLOW)/droute.tcl flow/lib/route.tcl
 	$(TOP_ENV) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/droute.tcl > $(TOP_BUILD)/logs/droute.log \
 	  || { tail -20 $(TOP_BUILD)/logs/droute.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/route.rpt

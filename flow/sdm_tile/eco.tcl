@@ -1,5 +1,6 @@
 source flow/lib/stage.tcl
 source flow/sdm_tile/setup.tcl
+source flow/lib/route.tcl
 
 # port buffers on the routed tile, so that no port meets logic directly
 open_stage route
@@ -43,15 +44,7 @@ foreach bterm [$block getBTerms] {
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 
-set fill_cells {}
-foreach vt $asap7_vts {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells [asap7_cell $name $vt]
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
+place_fill
 
 set out [open $report w]
 puts $out "port buffers  $added added"
