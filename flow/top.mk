@@ -15,7 +15,7 @@ TOP_SDC := constraints/sinopia_sdm.func.sdc
 TOP_ENV = FLOW_DIR=flow BUILD_DIR=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS)
 TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
 
-.PHONY: top-early-views top-synth top-floorplan top-place top-trunk top-cts top-groute top-route top-final top-gds
+.PHONY: top-early-views top-synth top-floorplan top-place top-trunk top-cts top-groute top-route top-eco top-final top-gds
 
 # early abstract: LEF and one Liberty view per corner, each from its own session
 top-early-views: $(EARLY_VIEWS)/sdm_tile.lef $(EARLY_VIEWS)/sdm_tile_ss.lib $(EARLY_VIEWS)/sdm_tile_ff.lib
@@ -78,6 +78,16 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_FLOW)/droute.tcl flow/lib/
 	  || { tail -20 $(TOP_BUILD)/logs/droute.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/route.rpt
 
+# edits on the routed database (cells outside the core's rows moved in, long scan returns
+# repeated, scan inputs buffered), routed again; not yet in the chain to the final database,
+# since its detailed route reworks the whole top at the pace of a first route
+top-eco: $(TOP_BUILD)/eco.odb
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl flow/lib/route.tcl
+	$(TOP_ENV) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/eco.log \
+	  || { tail -20 $(TOP_BUILD)/logs/eco.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/eco.rpt
+
 top-final: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl
@@ -91,3 +101,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TILE_VIEWS)/sdm_tile.gds flow/l
 	  -rd lefs="$(abspath $(STREAM_LEFS) $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef $(TILE_VIEWS)/sdm_tile.lef)" \
 	  -rd gds="$(STREAM_GDS) $(abspath $(TILE_VIEWS)/sdm_tile.gds)" -rd empty='^fakeregfile' -rd out=$@ > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+# pictures of the routed top for the run records: the whole column, and the control section with tile 0
+TOP_PICTURE_LEFS = $(STREAM_LEFS) $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef $(TILE_VIEWS)/sdm_tile.lef
+.PHONY: top-pictures
+top-pictures: $(TOP_BUILD)/final.odb
+	$(KLAYOUT) -zz -r flow/lib/picture.py -rd def=$(TOP_BUILD)/final.def -rd lefs="$(abspath $(TOP_PICTURE_LEFS))" \
+	  -rd width=400 -rd out=runs/sinopia_sdm_route.png
+	$(KLAYOUT) -zz -r flow/lib/picture.py -rd def=$(TOP_BUILD)/final.def -rd lefs="$(abspath $(TOP_PICTURE_LEFS))" \
+	  -rd width=1200 -rd box="0 0 161.082 125" -rd out=runs/sinopia_sdm_control.png

@@ -8,8 +8,9 @@ Scan shift (``make scan-check``) traces every chain in the netlists written
 from the databases, then shifts random bits through both levels in Verilator
 at 10 ns with ``scan_en`` high, and compares each chain's length and polarity
 at ``scan_out`` with the trace. It ran on the tile's final database of commit
-d85387f (after its port buffers) and on the top's placed database, since the
-top has no routed database yet.
+d85387f (after its port buffers) and on the top's placed database, then again
+on both final databases of commit 326da66 (the top routed and extracted,
+before its ECO stage), with the same result: 10,365 shift cycles, 33 s.
 
 .. list-table::
    :header-rows: 1
@@ -41,5 +42,68 @@ reset term and on a control gate whose enable lost its reset.
 
 The flat-timing, model-timing and clock checks (``make checks``) were built
 and seen to fail on missing files and on a stand-in top with a stock clock
-tree. They have not run on a routed top. The cell check passed on the tile
-(19.5% SLVT before the port buffers, 66.0% utilization, 58.0% at the start).
+tree.
+
+Routed top
+----------
+
+``make -j 2 checks CHECK_THREADS=3`` ran on the top's final database of
+commit 326da66 (routed, extracted by OpenROAD's RCX, before the ECO stage)
+and the tile's hand-off views. Each flat session links the top's netlist
+with 16 copies of the tile's netlist (874,399 leaf cells) and reads the
+top's SPEF and the tile's SPEF once for each copy; one took about 10 minutes
+and 10 to 13 GB. Three of the four checks fail.
+
+Flat timing across the hierarchy (worst slack, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS / TNS
+     - Hold WNS / TNS
+     - Worst path
+   * - func SS
+     - -72.9 / -1,191.8
+     - +9.6
+     - setup: ``tile_rst_n_reg`` to ``g_tile[8].u_tile/reset_n_q_reg``
+   * - func TT
+     - +106.9
+     - +5.7
+     - 
+   * - func FF
+     - +183.1
+     - -7.0 / -177.5
+     - hold: ``sym_data[141]`` to ``g_tile[4].u_tile/u_input.edge_data[13]_reg``
+   * - shift SS, TT, FF
+     - +7,365.7 or more
+     - +27.4, +11.8, +2.7
+     - 
+
+Every driver had parasitics in every session.
+
+Model against flat timing fails at nearly every tile pin: the tile's Liberty
+views give slack 10 to 62 ps more optimistic than the flat design at inputs
+(``sym_``, ``ld_``, ``scan_``, ``rst_n``, ``ctl_`` setup) and for hold at
+outputs, and up to 39 ps more pessimistic for setup at outputs. The worst
+differences are +54.2 ps (func SS, ``ld_in_data[32]``) and +62.0 ps
+(shift SS, ``sym_data[10]``). The cause was found on the tile alone: OpenSTA's
+``write_timing_model`` ignores ``set_timing_derate``. Views written in one
+session with the SDC's 5% derates and again after ``unset_timing_derate``
+were byte for byte the same, while the tile's own slack from
+``sym_data[10]`` is 188.9 ps derated and 219.7 ps without, the 31 ps that
+the model check showed at that pin with global-route parasitics. The top
+then derates the views' clock-to-output arcs as cell delays (outputs come
+out pessimistic) but not their setup and hold checks (inputs come out
+optimistic). The views, and the signoff run at the top that reads them, are
+therefore optimistic inside the tiles by up to about 60 ps.
+
+The clock check (see the top's route record for its table) fails on
+insertion delay at SS (657.4 ps to a flop against 595) and on the decision
+registers at FF (tiles 4 to 7 up to +35.8 ps from the mean against 30);
+skew is 97.1 ps at SS and 74.3 ps at FF against 100.
+
+The cell check passes: the tile has 52,923 cells, 20.0% SLVT and 66.4%
+utilization (58.0% at the start); the top has 27,629 cells of its own,
+8.7% SLVT, and 87.4% of its core under cells, taps and macros (14.5% of the
+area beside the macros).

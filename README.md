@@ -52,32 +52,51 @@ has no GDS or signoff run yet. Figures come from the runs recorded in
 
 ### Open items
 
-- Clock insertion: at the top's global route the tile pins see the clock at
-  493-499 ps at SS, and the tile's own tree adds 232-269 ps, about 170 ps over
-  the 595 ps limit. The extraction rules give every wire width the minimum
-  width's resistance, so a wider trunk does not help; the column of 1,288 um
-  needs about 450 ps of repeated M7 at the least. Meeting 595 ps needs a tile
-  tree of about 140 ps from its pin (`runs/top_route.rst`).
-- Overall skew: the control section's flops arrive about 80 ps ahead of the
-  tile flops on the mean at SS, and hold repair after the top's tree added 5,039
-  buffers. The control's branch point must move later by the tile tree's
-  delay.
-- The top's detailed route: its first pass took 70 minutes at 6 threads and
-  left 8,588 violations; the run was stopped in its second pass.
-- The broadcast and trunk buffers carry the same names as their output nets,
-  which makes SPEF node names like `broadcast_ctl_acc_116:0` ambiguous to
-  the timer's reader; the output nets need names of their own.
+- Clock insertion: with extracted parasitics the flat design's flops see the
+  clock at up to 657.4 ps at SS against 595 (`make clock-check`). The tile
+  pins get it at 417-437 ps; inside the tile, the tree builder put six
+  `delaybuf_*_clk` buffers (about 85 ps at SS) between the clock pin and the
+  tree's root to balance it, which is about the whole overshoot
+  (`runs/checks.rst`, `runs/top_route.rst`).
+- Decision registers at FF: in tiles 4 to 7 they sit up to 35.8 ps after
+  the mean over all flops, against 30 ps.
+- Setup at SS: the reset broadcast from `tile_rst_n_reg` into tiles 8 to 11
+  misses by 45.3 ps with the tiles' views and by 72.9 ps flat; inside each
+  tile, the `rst_n` input passes seven hold buffers (about 190 ps) that the
+  tile's own input budget (minimum delay 0) asked for, though the
+  broadcast arrives late at every tile.
+- Hold at FF, flat: `sym_data[141]` to tile 4's input register misses by
+  7.0 ps; the tiles' views do not show it.
+- The tiles' Liberty views are optimistic by up to about 60 ps at their
+  pins: OpenSTA's `write_timing_model` leaves out the SDC's timing derates
+  (`runs/checks.rst`). The top's signoff run times the tiles by those views,
+  so flat timing (`make checks`) is the one to trust until the views carry
+  the derates.
+- Clock slew at TT: two control flops in the east strip hang on a leaf net
+  whose buffer stands about 40 um away in the control section (119 ps
+  against 60).
+- Port skew: one control flop's clock (`visited[37]_reg`) arrives 49.9 ps
+  before the mean at SS, against 47.05.
+- Scan and equivalence: the control section's chain segment drives tile 0's
+  `scan_in` pins, which the RTL ties to the top's `scan_in` ports, so
+  signoff's equiv and rtl checks see 8 tile inputs differ. `[[inserted]]`
+  accepts only top ports (`signoff/pending`, a `tool:` row); `make
+  scan-check` traces and shifts the chains through those pins instead.
+- The clock trunk builder places its first repeater below the core's first
+  row; the top's ECO stage moves it in. The builder itself should keep it
+  in the rows.
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
 - Figures through the SRAM pins rest on its typical-only timing view and are
   estimates.
 - Repeated script lines: the ordering of flops into chains
-  (`flow/lib/scan.tcl`, `flow/sinopia_sdm/scan.tcl`), the fill-cell list
-  (`flow/sdm_tile/droute.tcl`, `flow/sdm_tile/eco.tcl`) and the west strip's
+  (`flow/lib/scan.tcl`, `flow/sinopia_sdm/scan.tcl`) and the west strip's
   M3 closure (`flow/sinopia_sdm/place.tcl`, `flow/sinopia_sdm/groute.tcl`)
   should each become one procedure.
-- CI (`make test`) takes about 36 minutes, above the 20-minute aim.
+- `make signoff` has not run end to end from a clean checkout (the tile's
+  and the top's routes take about three hours together).
+- CI (`make test`) takes about 30 minutes, above the 20-minute aim.
 
 ## Use
 
@@ -94,7 +113,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make tile-place`, `make top-place` | each level through placement; every stage saves a database under `build/` |
 | `make tile-check` | the tile's floorplan and scan targets on its placed database |
 | `make tile-droute`, `tile-eco`, `tile-final`, `tile-views`, `tile-gds` | the tile's detailed route, port buffers, extraction, hand-off views (under `build/sdm_tile/views`) and GDS |
-| `make top-cts`, `top-route`, `top-final`, `top-gds` | the top's clock trunk and tree, routing, extraction and GDS on the tile's views |
+| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top's clock trunk and tree, global and detailed routing, its ECO stage, extraction and GDS on the tile's views; `make top-pictures` draws the routed top for `runs/` |
 | `make scan-check` | shift simulation through every scan chain of the tile and the top |
 | `make xcheck` | four-state Icarus run: no output unknown after reset |
 | `make checks` | flat timing across the hierarchy, model against flat timing at the tile ports, clock tree, cell share and utilization |
