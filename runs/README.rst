@@ -72,8 +72,17 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 6,915
-   * - top on the routed tile's views
-     - top_route
+   * - top on the tile's final views, routed and extracted
+     - top_route, checks
+     - GDS, signoff run (drc on its own), own checks
+     - -45.3 (flat -72.9)
+     - -330.9
+     - -1.9 (flat -7.0)
+     - 0
+     - 0 (router)
+     - 3,846 (top's own cells)
+   * - top on the routed tile's views (commit 751fe86)
+     - 
      - global route with repair; detailed route stopped
      - -30.8
      - -293.4
@@ -110,7 +119,8 @@ typical-only timing view and are estimates.
      - 
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
-top has reached global route. Slack figures of the routed rows are on
+top has been routed to GDS and through signoff's checks, drc in a run of its
+own. Slack figures of the routed rows are on
 extracted parasitics with propagated clocks. ``signoff.csv`` holds the
 figures of the last recorded signoff run and is written by ``signoff run
 --record``.

@@ -6,8 +6,8 @@ in, SIGNOFF PASS at the tile) with ``make top-groute`` (4 threads) and
 ``make top-route TOP_ROUTE_THREADS=8`` at commit b4c4c53, then extracted
 and streamed with ``make top-final top-gds`` at commit 326da66 (the same
 route script, its steps moved into procedures). The figures below come
-from those databases; the signoff run is ``signoff run
-signoff/sinopia_sdm.toml -j 4 --record`` on them.
+from those databases, and the signoff runs on them are described
+below.
 
 The trunk has 26 SLVT BUFx12f repeaters at most 170 um apart, drawn at
 minimum width with double spacing. The control section's branch ends in one
@@ -121,10 +121,21 @@ control section, about 40 um away.
 Signoff run
 -----------
 
-The whole run on the final database of commit 326da66 (``build/signoff/
-sinopia_sdm``) passed lock, size, design, structure, crossings, parasitics,
-corners, power, routing, coverage, bench, macros, gatesim, exceptions,
-constrained and sdc, and failed these:
+The signoff run on the final database of commit 326da66 was made in parts.
+A whole run (``-j 4``) reached every check but drc and mutants in 24
+minutes; drc then worked through the top's 439 windows at about two a
+minute, and that run was stopped after 61 of them to leave the machine to
+the others. The same database then went through ``signoff run --only drc -j
+7`` (``build/signoff/sinopia_sdm_drc``) and through every other check in
+one run (``--only`` all but drc, ``-j 6 --record``, ``build/signoff/
+sinopia_sdm``), with the misses below listed in ``signoff/pending``.
+
+The run of all checks but drc ended in ``SIGNOFF PARTIAL`` with 19 passed
+(lock, size, design, structure, crossings, parasitics, corners, power,
+routing, coverage, bench, macros, gatesim, exceptions, constrained, sdc,
+mutants, levels, goals) and these open on their pending rows. Power is
+334.5 mW (each tile at its own run's 19.33 mW, the SRAMs at their
+estimates); its figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +169,17 @@ constrained and sdc, and failed these:
        the tile pins there stopped with "matches no port of the final
        netlist"
 
-An ECO stage on the routed database (``make top-eco``) moves every cell
-outside the core's rows into them, puts a repeater in the middle of every
-scan return whose last wire is longer than 150 um and a buffer ahead of
-every chain's first scan-in pin, and routes the changed nets again.
+An ECO stage on the routed database (``make top-eco``, flow/sinopia_sdm/eco.tcl)
+moves every cell outside the core's rows into them, puts a repeater in the
+middle of every scan return whose last wire is longer than 150 um (five of
+the eight, 213 to 277 um) and a buffer ahead of every chain's first scan-in
+pin, and routes the 28 changed nets again. Its edits and legalization ran
+(21 cells, largest move 11.6 um), but its detailed route did not finish:
+the router worked over the whole top again, left 331 violations after its
+first pass (45 minutes at 8 threads) and took 7 minutes for the first tenth
+of its second, so it was stopped. The stage is therefore not in the chain to
+the final database, and the misses it addresses stay open. A route of the
+changed nets alone, with the rest of the wiring held, is the next way to try.
 
 The top after detailed route, fill and extraction: the whole column, then
 the control section with tile 0 (``make top-pictures``):

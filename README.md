@@ -18,33 +18,39 @@ two 64x64 SRAMs and the clock and broadcast distribution.
 
 The routed tile (147.96 x 73.98 um), before its port buffers were added.
 
+![routed top, control section and tile 0](runs/sinopia_sdm_control.png)
+
+The routed top's control section (161.08 um wide) with tile 0 above it; the whole
+column is in `runs/sinopia_sdm_route.png`.
+
 ## Status
 
 The design is not signed off. The tile is routed, extracted and streamed to
 GDS, with its hand-off views (LEF, GDS, Liberty at SS, TT and FF, netlist,
-SPEF, SDC), and has been through whole `signoff run`s. The top has been
-through its clock trunk, its control tree and global routing on the routed
-tile's views. Its first detailed route was stopped before the end, so the top
-has no GDS or signoff run yet. Figures come from the runs recorded in
-`runs/`, on the databases of commits 751fe86 (top) and d85387f (tile).
+SPEF, SDC), and its whole `signoff run` ends in SIGNOFF PASS. The top is
+routed (no violation), extracted and streamed to GDS on the tile's final
+views, and has been through every signoff check (drc in a run of its own)
+and the project's own checks; its misses are listed in `signoff/pending`
+and below. Figures come from the runs recorded in `runs/`, on the databases
+of commits 326da66 (top) and d85387f (tile).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C | 941 ps | tile routed and extracted (signoff): setup +2.6 ps, hold +2.8 ps at FF | `runs/tile_route.rst` |
-| | | top at global route: setup -30.8 ps, TNS -293 ps, hold +10.0 ps | `runs/top_route.rst` |
+| | | top routed and extracted (signoff, tiles by their views): setup -45.3 ps, hold -1.9 ps at FF; flat: setup -72.9 ps, hold -7.0 ps | `runs/top_route.rst`, `runs/checks.rst` |
 | Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | bench, `runs/verification.rst` |
 | Latency | at most 8 to decisions, 14 to LLRs | 7 and 13, checked in every bench cycle | bench |
 | Tile cells | ceiling 54,000 (estimate 27,000) | 44,928 after synthesis, 52,923 routed | `runs/tile_route.rst` |
 | Control cells | ceiling 34,000 (estimate 17,000) | 20,195 after synthesis | `runs/top_place.rst` |
 | CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | `runs/tile_candidates.rst` |
-| SLVT share | at most 35% at each level | tile 20.0% routed, control 6.8% placed | tile route, top placement |
+| SLVT share | at most 35% at each level | tile 20.0%, top 8.7% of its own cells, both routed (`make cell-check`) | `runs/checks.rst` |
 | Tile outline | twice as wide as tall, 58% at start | 147.96 x 73.98 um, 58.0% at start, 66.0% routed | `runs/tile_route.rst` |
 | Channels | at most 10 um | 3.78 um (die 161.08 x 1288.44 um) | `runs/top_place.rst` |
 | Coverage | 90% of lines and branches | 99.56% and 98.87% | `runs/verification.rst` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `runs/verification.rst` |
 | Tile insertion delay and skew at SS | 350 ps, 80 ps | 232-269 ps (mean 251), 40.8 ps (signoff) | `runs/tile_route.rst` |
-| Insertion delay to any flop | 595 ps | about 725-768 ps at the top's global route, open | `runs/top_route.rst` |
-| Skew overall | 100 ps | about 155 ps between control and tile flops, open | `runs/top_route.rst` |
+| Insertion delay to any flop | 595 ps | 657.4 ps at SS, 496.2 ps at FF (flat, extracted), open | `runs/top_route.rst` |
+| Skew overall | 100 ps | 97.1 ps at SS, 74.3 ps at FF (flat, extracted); decision registers up to +35.8 ps from the mean at FF against 30, open | `runs/top_route.rst` |
 | Tile IR drop | 1.5% (block's share of 3%) | 0.49% | `runs/tile_route.rst` |
 | Tile DRC, LVS, routing | no error | pass | `runs/tile_route.rst` |
 | Tile signoff | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (commit 076173f, same tile database as d85387f) | `runs/tile_route.rst` |
@@ -83,8 +89,11 @@ has no GDS or signoff run yet. Figures come from the runs recorded in
   accepts only top ports (`signoff/pending`, a `tool:` row); `make
   scan-check` traces and shifts the chains through those pins instead.
 - The clock trunk builder places its first repeater below the core's first
-  row; the top's ECO stage moves it in. The builder itself should keep it
-  in the rows.
+  row (signoff's placement, grid, ir and lvs checks fail there, and IR drop
+  was not computed). The top's ECO stage (`make top-eco`) moves it in, adds
+  repeaters to the long scan returns (electrical slew) and buffers the scan
+  inputs (hold), but its route did not finish; the builder itself should
+  keep the repeater in the rows.
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
