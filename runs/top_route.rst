@@ -133,7 +133,11 @@ sinopia_sdm``), with the misses below listed in ``signoff/pending``.
 The run of all checks but drc ended in ``SIGNOFF PARTIAL`` with 19 passed
 (lock, size, design, structure, crossings, parasitics, corners, power,
 routing, coverage, bench, macros, gatesim, exceptions, constrained, sdc,
-mutants, levels, goals) and these open on their pending rows. Power is
+mutants, levels, goals) and these open on their pending rows. The drc run
+passed (3 of 3 items, 7,273 s at ``-j 7``): the deck ran on 439 of the die's
+2,193 windows, which signoff draws, and 163,582 markers in 17 rules that
+stock blocks break too were not judged; the SRAMs have no layout and were
+taken as their LEF pins. Power is
 334.5 mW (each tile at its own run's 19.33 mW, the SRAMs at their
 estimates); its figures are in ``runs/signoff.csv``.
 

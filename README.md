@@ -54,7 +54,7 @@ of commits 326da66 (top) and d85387f (tile).
 | Tile IR drop | 1.5% (block's share of 3%) | 0.49% | `runs/tile_route.rst` |
 | Tile DRC, LVS, routing | no error | pass | `runs/tile_route.rst` |
 | Tile signoff | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (commit 076173f, same tile database as d85387f) | `runs/tile_route.rst` |
-| Top DRC, LVS, IR drop, hold | see the limits files | not run | |
+| Top DRC, LVS, IR drop, hold | see the limits files | drc pass (439 of 2,193 windows, signoff's draw); lvs fails at one cell below the first row; IR drop not computed (supply cut there); hold -1.9 ps (signoff), -7.0 ps flat | `runs/top_route.rst` |
 
 ### Open items
 
@@ -105,7 +105,7 @@ of commits 326da66 (top) and d85387f (tile).
   should each become one procedure.
 - `make signoff` has not run end to end from a clean checkout (the tile's
   and the top's routes take about three hours together).
-- CI (`make test`) takes about 30 minutes, above the 20-minute aim.
+- CI (`make test`) took 33.5 minutes on a clean clone of commit d7bbc07 (the machine busy with a drc run), above the 20-minute aim.
 
 ## Use
 
