@@ -15,8 +15,10 @@ sdc = ["constraints/sinopia_sdm.func.sdc"]
 name = "shift"
 sdc = ["constraints/sinopia_sdm.shift.sdc"]
 
+# tile 0's scan inputs come from the control section's chain segment, not from the scan_in
+# ports as in the RTL; they are read only while scan_en is high
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile[0].u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after global placement"
