@@ -2,7 +2,7 @@ TOP_BUILD := build/sinopia_sdm
 TOP_FLOW := flow/sinopia_sdm
 TOP_THREADS ?= 4
 # detailed routing repeats exactly only at one thread count
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 11
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_RTL ?= rtl/common/sdm_pkg.sv $(filter-out %/sdm_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/ctrl/*.sv) rtl/sinopia_sdm.sv models/fakeregfile_64x64.v $(wildcard rtl/tile/*.sv)
@@ -46,7 +46,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TILE_VIEWS)/sdm_ti
 
 top-place: $(TOP_BUILD)/place.odb
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(addprefix $(TOP_FLOW)/,place.tcl scan.tcl tree.tcl broadcast.tcl) $(TOP_SDC)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(addprefix $(TOP_FLOW)/,place.tcl scan.tcl repairs.tcl tree.tcl broadcast.tcl) $(TOP_SDC)
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/logs/place.log
 	@grep "^place:" $(TOP_BUILD)/logs/place.log
 
@@ -61,7 +61,7 @@ $(TOP_BUILD)/reports/trunk.rpt: $(TOP_BUILD)/floorplan.odb $(addprefix $(TOP_FLO
 top-cts: $(TOP_BUILD)/cts.odb
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TILE_VIEWS)/sdm_tile_ss.lib $(TILE_VIEWS)/sdm_tile_ff.lib \
-  $(addprefix $(TOP_FLOW)/,cts.tcl trunk.tcl tree.tcl) $(TOP_SDC)
+  $(addprefix $(TOP_FLOW)/,cts.tcl clock_repairs.tcl trunk.tcl tree.tcl) $(TOP_SDC)
 	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/cts.log || { tail -20 $(TOP_BUILD)/logs/cts.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/cts.rpt | head -20
 
@@ -79,11 +79,11 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_FLOW)/droute.tcl flow/lib/
 	@cat $(TOP_BUILD)/reports/route.rpt
 
 # edits on the routed database (cells outside the core's rows moved in, long scan returns
-# repeated, scan inputs buffered), routed again; not yet in the chain to the final database,
+# repeated), routed again; not yet in the chain to the final database,
 # since its detailed route reworks the whole top at the pace of a first route
 top-eco: $(TOP_BUILD)/eco.odb
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl flow/lib/route.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(addprefix $(TOP_FLOW)/,eco.tcl repairs.tcl tree.tcl) flow/lib/route.tcl
 	$(TOP_ENV) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/eco.log \
 	  || { tail -20 $(TOP_BUILD)/logs/eco.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/eco.rpt

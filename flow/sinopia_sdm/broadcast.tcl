@@ -4,9 +4,17 @@
 source $::env(FLOW_DIR)/sinopia_sdm/tree.tcl
 
 set block [ord::get_db_block]
-set broadcast_buffer [[ord::get_db] findMaster [asap7_cell BUFx12f]]
+# repeaters as on the clock trunk: lvt buffers 120 um apart took 50 to 70 ps a stage at SS,
+# and ctl_class[1] missed setup into tiles 12 to 15 by 62 ps at global route
+set broadcast_buffer [[ord::get_db] findMaster [asap7_cell BUFx12f SL]]
 set broadcast_pins {ctl_valid ctl_class[0] ctl_class[1] ctl_bank ctl_acc rst_n scan_en}
 set broadcast_slots {{1.1 0} {2.2 0} {3.3 0} {5.7 0} {6.8 0} {1.1 2} {2.2 2}}
+
+# the reset runs up a spine instead: through the balanced tree it took 695 ps at SS to
+# tile 8, where the tile's own input hold buffers leave it too little of the cycle.
+# the others keep their trees, since a spine brings them to tile 0 within a stage, on nets
+# that hold repair may not touch
+set spine_pins {rst_n}
 
 set tiles {}
 foreach inst [$block getInsts] {
@@ -33,9 +41,13 @@ foreach pin $broadcast_pins slot $broadcast_slots {
   set sinks [lsort -real -index 0 $sinks]
   set name [string map {[ _ ] {}} $pin]
   lassign $slot x rows
-  set tree [dict create prefix broadcast_$name master $broadcast_buffer x $x spacing 120.0 rows $rows]
+  set tree [dict create prefix broadcast_$name master $broadcast_buffer x $x spacing 170.0 rows $rows]
   set start [tree_stage $tree $net $x $foot]
-  tree_split $tree $start $foot $sinks
+  if {$pin in $spine_pins} {
+    tree_spine $tree $start $foot $sinks
+  } else {
+    tree_split $tree $start $foot $sinks
+  }
   lappend broadcast_nets [$net getName]
 }
 

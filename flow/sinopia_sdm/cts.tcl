@@ -68,6 +68,8 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/sinopia_sdm/clock_repairs.tcl
+estimate_parasitics -placement
 report_timing_summary $report 0
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/lib/route.tcl
 read_timing
 read_db $build/route.odb
 source $::env(FLOW_DIR)/sinopia_sdm/tree.tcl
+source $::env(FLOW_DIR)/sinopia_sdm/repairs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report $build/reports/eco.rpt
@@ -17,9 +18,8 @@ global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
-# 1. the trunk's first repeater is placed half a micron above the clock port, below the
-# first row, where it has no well tap and no rails (signoff: placement taps, grid, lvs):
-# every cell outside the core's rows moves into them
+# 1. a cell outside the core's rows has no well tap and no rails (signoff: placement
+# taps, grid, lvs), so it moves into them
 set core [$block getCoreArea]
 set moved {}
 foreach inst [$block getInsts] {
@@ -32,50 +32,8 @@ foreach inst [$block getInsts] {
 }
 puts $out "outside core  [llength $moved] cells moved in: [lmap entry $moved { [lindex $entry 0] getName }]"
 
-# 2. scan returns: the last repeater of a chain's return stood up to 260 um from the port
-# buffer, whose input slew then read 0.36 ns against 0.32 (signoff: electrical slew).
-# A return whose last wire is longer than 150 um gets a repeater at its middle.
-set return_buffer [asap7_cell BUFx12f SL]
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} continue
-  set port_net [$bterm getNet]
-  set port_buffer ""
-  foreach iterm [$port_net getITerms] { if {[$iterm isOutputSignal]} { set port_buffer [$iterm getInst] } }
-  if {$port_buffer eq ""} { error "[$bterm getName] has no port buffer" }
-  set net [[$port_buffer findITerm A] getNet]
-  set driver ""
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-  if {$driver eq ""} { error "[$net getName] has no driver" }
-  lassign [tree_center [$driver getBBox]] dx dy
-  lassign [tree_center [$port_buffer getBBox]] px py
-  set length [expr {abs($dx - $px) + abs($dy - $py)}]
-  if {$length <= 150.0} continue
-  regexp {\[(\d+)\\?\]} [$bterm getName] -> chain
-  insert_buffer -net [$net getName] -buffer_cell $return_buffer \
-    -location [list [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}]] \
-    -buffer_name eco_scan_return_$chain -net_name eco_scan_return_net_$chain
-  puts $out [format "scan return   %s: %.0f um from %s to %s, repeater at its middle" [$bterm getName] $length [$driver getName] [$port_buffer getName]]
-}
-
-# 3. hold: the functional hold check at FF missed by 1.9 ps from scan_in[7] to the first
-# flop of its chain (signoff: slack hold/func/FF); the chain's first scan-in pins get a buffer each
-set hold_buffer [asap7_cell BUFx2 R]
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} continue
-  set port_buffer ""
-  foreach iterm [[$bterm getNet] getITerms] { if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] } }
-  if {$port_buffer eq ""} { error "[$bterm getName] has no port buffer" }
-  set net [[$port_buffer findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  }
-  regexp {\[(\d+)\\?\]} [$bterm getName] -> chain
-  lassign [tree_center [$port_buffer getBBox]] px py
-  insert_buffer -net [$net getName] -buffer_cell $hold_buffer -location [list $px [expr {$py + 0.54}]] \
-    -buffer_name eco_scan_in_$chain -net_name eco_scan_in_net_$chain
-  puts $out "scan input    [$bterm getName]: buffer ahead of [join $loads {, }]"
-}
+# 2. scan returns whose last wire grew past 150 um in routing
+repeat_scan_returns 150.0 [asap7_cell BUFx12f SL] eco_scan_return $out
 
 # only the moved and new cells may move in legalization
 set fixed {}

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/sinopia_sdm/setup.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/sinopia_sdm/scan.tcl
+source $::env(FLOW_DIR)/sinopia_sdm/repairs.tcl
 
 read_timing
 read_db $build/floorplan.odb
@@ -24,6 +25,9 @@ foreach inst [$block getInsts] {
 }
 set chain_lengths [control_scan_stitch 8 2.16 $tile0]
 puts "place: scan chain heads of [join $chain_lengths {, }] flops"
+file mkdir $build/reports
+set scan_report [open $build/reports/place_scan.rpt w]
+buffer_scan_inputs [asap7_cell BUFx2 R] $scan_report
 estimate_parasitics -placement
 
 # broadcast, reset and long lane nets
@@ -49,13 +53,14 @@ global_route -resistance_aware -critical_nets_percentage 10 -allow_congestion
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -repair_tns 100
+repeat_scan_returns 150.0 [asap7_cell BUFx12f SL] scan_return $scan_report
+close $scan_report
 detailed_placement
 check_placement -verbose
 global_route -resistance_aware -critical_nets_percentage 10 -allow_congestion
 estimate_parasitics -global_routing
 
 # report
-file mkdir $build/reports
 report_design_area
 report_worst_slack -max
 report_tns

@@ -15,8 +15,12 @@ proc tree_stage {tree net x y} {
   global tree_block tree_dbu tree_count tree_taken
   set master [dict get $tree master]
   set prefix [dict get $tree prefix]
-  set core_y [expr {[[$tree_block getCoreArea] yMin] / double($tree_dbu)}]
+  set core [$tree_block getCoreArea]
+  set core_y [expr {[$core yMin] / double($tree_dbu)}]
+  set last_row [expr {int(floor(([$core yMax] - [$core yMin]) / double($tree_dbu) / 0.27)) - 1}]
   set row [expr {int(floor(($y - $core_y) / 0.27)) + [dict get $tree rows]}]
+  # a stage asked for below the first row, as the trunk's first at the clock port, stays in the rows
+  set row [expr {min(max($row, 0), $last_row)}]
   set left [expr {$x - [$master getWidth] / 2.0 / $tree_dbu}]
   set left [expr {floor($left / 0.054) * 0.054}]
   while {[dict exists $tree_taken $row,$left]} {
@@ -65,6 +69,21 @@ proc tree_split {tree net from_y sinks} {
   set net [tree_stage $tree $net [dict get $tree x] $y]
   tree_split $tree $net $y $low
   tree_split $tree $net $y $high
+}
+
+# repeaters up the strip from from_y, each sink joining the stretch that passes it;
+# sinks is a list of {y iterm} sorted south to north
+proc tree_spine {tree net from_y sinks} {
+  set spacing [dict get $tree spacing]
+  set y $from_y
+  foreach sink $sinks {
+    lassign $sink sink_y iterm
+    while {$sink_y - $y > $spacing} {
+      set y [expr {$y + $spacing}]
+      set net [tree_stage $tree $net [dict get $tree x] $y]
+    }
+    $iterm connect $net
+  }
 }
 
 set tree_buffers {}
