@@ -9,7 +9,13 @@ set block [ord::get_db_block]
 set report $build/reports/groute.rpt
 file delete $report
 
-# trunk and broadcast trees climb to M6 and M7; M3 stays closed in the west strip as in placement
+# trunk and broadcast trees climb to M6 and M7; M3 stays closed in the west strip as in placement.
+# as signal nets the broadcast runs stayed on M3 and M5 at 80 to 130 ps a stage, and
+# ctl_class[1] missed setup into tiles 12 to 15 by 44 ps; routed like the trunk, every
+# broadcast path met
+foreach net [$block getNets] {
+  if {[string match broadcast_* [$net getName]]} { $net setSigType CLOCK }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set tile_west [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
