@@ -72,6 +72,15 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 6,915
+   * - top, second pass (flow of commit 39ee7bf), routed and extracted
+     - top_second_pass
+     - GDS, whole signoff run, own checks
+     - -86.9 (flat -114.4)
+     - -1,269.5
+     - met (flat -2.2)
+     - 0
+     - 0 (router)
+     - 3,871 (top's own cells)
    * - top on the tile's final views, routed and extracted
      - top_route, checks
      - GDS, signoff run (drc on its own), own checks
@@ -119,8 +128,8 @@ typical-only timing view and are estimates.
      - 
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
-top has been routed to GDS and through signoff's checks, drc in a run of its
-own. Slack figures of the routed rows are on
+top has been routed to GDS twice, the first time through signoff's checks
+with drc in a run of its own, the second through one whole run. Slack figures of the routed rows are on
 extracted parasitics with propagated clocks. ``signoff.csv`` holds the
 figures of the last recorded signoff run and is written by ``signoff run
 --record``.

@@ -27,73 +27,66 @@ column is in `runs/sinopia_sdm_route.png`.
 
 The design is not signed off. The tile is routed, extracted and streamed to
 GDS, with its hand-off views (LEF, GDS, Liberty at SS, TT and FF, netlist,
-SPEF, SDC), and its whole `signoff run` ends in SIGNOFF PASS. The top is
-routed (no violation), extracted and streamed to GDS on the tile's final
-views, and has been through every signoff check (drc in a run of its own)
-and the project's own checks; its misses are listed in `signoff/pending`
-and below. Figures come from the runs recorded in `runs/`, on the databases
-of commits 326da66 (top) and d85387f (tile).
+SPEF, SDC), and its whole `signoff run` ends in SIGNOFF PASS. The top has
+been placed, clocked and routed twice on the tile's final views; the second
+pass (flow of commit 39ee7bf) routed clean, was extracted and streamed to
+GDS, and went through one whole `signoff run` and the project's own checks. That
+run ended in SIGNOFF FAIL with 22 checks passed, drc among them; it read the
+first pass's pending list, whose mended rows failed as stale, and a run of
+those checks with the new list leaves setup, IR drop and clock slew open.
+Its misses are listed in `signoff/pending` and below. Figures come from the
+runs recorded in `runs/`: the top's in `runs/top_second_pass.rst`, the
+tile's on the database of commit d85387f.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C | 941 ps | tile routed and extracted (signoff): setup +2.6 ps, hold +2.8 ps at FF | `runs/tile_route.rst` |
-| | | top routed and extracted (signoff, tiles by their views): setup -45.3 ps, hold -1.9 ps at FF; flat: setup -72.9 ps, hold -7.0 ps | `runs/top_route.rst`, `runs/checks.rst` |
+| | | top routed and extracted (signoff, tiles by their views): setup -86.9 ps, hold met at FF; flat: setup -114.4 ps, hold -2.2 ps | `runs/top_second_pass.rst` |
 | Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | bench, `runs/verification.rst` |
 | Latency | at most 8 to decisions, 14 to LLRs | 7 and 13, checked in every bench cycle | bench |
 | Tile cells | ceiling 54,000 (estimate 27,000) | 44,928 after synthesis, 52,923 routed | `runs/tile_route.rst` |
 | Control cells | ceiling 34,000 (estimate 17,000) | 20,195 after synthesis | `runs/top_place.rst` |
 | CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | `runs/tile_candidates.rst` |
-| SLVT share | at most 35% at each level | tile 20.0%, top 8.7% of its own cells, both routed (`make cell-check`) | `runs/checks.rst` |
+| SLVT share | at most 35% at each level | tile 20.0%, top 8.6% of its own cells, both routed (`make cell-check`) | `runs/top_second_pass.rst` |
 | Tile outline | twice as wide as tall, 58% at start | 147.96 x 73.98 um, 58.0% at start, 66.0% routed | `runs/tile_route.rst` |
 | Channels | at most 10 um | 3.78 um (die 161.08 x 1288.44 um) | `runs/top_place.rst` |
 | Coverage | 90% of lines and branches | 99.56% and 98.87% | `runs/verification.rst` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `runs/verification.rst` |
 | Tile insertion delay and skew at SS | 350 ps, 80 ps | 232-269 ps (mean 251), 40.8 ps (signoff) | `runs/tile_route.rst` |
-| Insertion delay to any flop | 595 ps | 657.4 ps at SS, 496.2 ps at FF (flat, extracted), open | `runs/top_route.rst` |
-| Skew overall | 100 ps | 97.1 ps at SS, 74.3 ps at FF (flat, extracted); decision registers up to +35.8 ps from the mean at FF against 30, open | `runs/top_route.rst` |
+| Insertion delay to any flop | 595 ps | 648.8 ps at SS, 483.1 ps at FF (flat, extracted), open | `runs/top_second_pass.rst` |
+| Skew overall | 100 ps | 101.2 ps at SS, 71.8 ps at FF (flat, extracted); decision registers up to +32.7 ps from the mean at FF against 30, open | `runs/top_second_pass.rst` |
 | Tile IR drop | 1.5% (block's share of 3%) | 0.49% | `runs/tile_route.rst` |
 | Tile DRC, LVS, routing | no error | pass | `runs/tile_route.rst` |
 | Tile signoff | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (commit 076173f, same tile database as d85387f) | `runs/tile_route.rst` |
-| Top DRC, LVS, IR drop, hold | see the limits files | drc pass (439 of 2,193 windows, signoff's draw); lvs fails at one cell below the first row; IR drop not computed (supply cut there); hold -1.9 ps (signoff), -7.0 ps flat | `runs/top_route.rst` |
+| Top DRC, LVS, IR drop | see the limits files | drc pass (439 of 2,193 windows, signoff's draw); lvs pass; IR drop 1.679% at the SRAMs against 1.5 (every other cell within 0.69%) | `runs/top_second_pass.rst` |
 
 ### Open items
 
-- Clock insertion: with extracted parasitics the flat design's flops see the
-  clock at up to 657.4 ps at SS against 595 (`make clock-check`). The tile
-  pins get it at 417-437 ps; inside the tile, the tree builder put six
-  `delaybuf_*_clk` buffers (about 85 ps at SS) between the clock pin and the
-  tree's root to balance it, which is about the whole overshoot
-  (`runs/checks.rst`, `runs/top_route.rst`).
-- Decision registers at FF: in tiles 4 to 7 they sit up to 35.8 ps after
+- Clock insertion: the flat design's flops see the clock at up to 648.8 ps
+  at SS against 595 (`make clock-check`). The tile pins get it at 403-420
+  ps, and the tile's own tree takes up to 269 ps from its pin, with six
+  `delaybuf_*_clk` buffers (about 85 ps at SS) between the pin and the
+  ungated registers' root that balance them against the gated branches.
+  Skew over all flops is 101.2 ps at SS against 100.
+- Decision registers at FF: in tiles 0 to 7 they sit up to 32.7 ps after
   the mean over all flops, against 30 ps.
-- Setup at SS: the reset broadcast from `tile_rst_n_reg` into tiles 8 to 11
-  misses by 45.3 ps with the tiles' views and by 72.9 ps flat; inside each
-  tile, the `rst_n` input passes seven hold buffers (about 190 ps) that the
-  tile's own input budget (minimum delay 0) asked for, though the
-  broadcast arrives late at every tile.
-- Hold at FF, flat: `sym_data[141]` to tile 4's input register misses by
-  7.0 ps; the tiles' views do not show it.
-- The tiles' Liberty views are optimistic by up to about 60 ps at their
+- Setup at SS: the control broadcast (`ctl_valid` and the others) misses by
+  86.9 ps with the tiles' views and by 114.4 ps flat. Its runs lie on M7 at
+  minimum spacing, and after extraction each 170 um stage takes 80 to 100
+  ps, twice the double-spaced clock trunk's. Global route, which counts no
+  coupling, had shown +3.2 ps.
+- Hold at FF, flat: `ld_addr[0]_reg` into tile 0 misses by 2.2 ps; the
+  tiles' views do not show it.
+- The tiles' Liberty views are optimistic by up to about 66 ps at their
   pins: OpenSTA's `write_timing_model` leaves out the SDC's timing derates
   (`runs/checks.rst`). The top's signoff run times the tiles by those views,
   so flat timing (`make checks`) is the one to trust until the views carry
   the derates.
-- Clock slew at TT: two control flops in the east strip hang on a leaf net
-  whose buffer stands about 40 um away in the control section (119 ps
-  against 60).
-- Port skew: one control flop's clock (`visited[37]_reg`) arrives 49.9 ps
-  before the mean at SS, against 47.05.
-- Scan and equivalence: the control section's chain segment drives tile 0's
-  `scan_in` pins, which the RTL ties to the top's `scan_in` ports, so
-  signoff's equiv and rtl checks see 8 tile inputs differ. `[[inserted]]`
-  accepts only top ports (`signoff/pending`, a `tool:` row); `make
-  scan-check` traces and shifts the chains through those pins instead.
-- The clock trunk builder places its first repeater below the core's first
-  row (signoff's placement, grid, ir and lvs checks fail there, and IR drop
-  was not computed). The top's ECO stage (`make top-eco`) moves it in, adds
-  repeaters to the long scan returns (electrical slew) and buffers the scan
-  inputs (hold), but its route did not finish; the builder itself should
-  keep the repeater in the rows.
+- IR drop: 1.679% (11.8 mV) at the SRAMs' supply pins against 1.5%; every
+  other cell of the top is within 0.69%.
+- Clock slew at TT: five control flops (`response_data_line[94]_reg` the
+  worst) see 86.4 ps against 60; their leaf buffer stands about 1 um away,
+  and the cause is not yet read.
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
@@ -104,8 +97,11 @@ of commits 326da66 (top) and d85387f (tile).
   M3 closure (`flow/sinopia_sdm/place.tcl`, `flow/sinopia_sdm/groute.tcl`)
   should each become one procedure.
 - `make signoff` has not run end to end from a clean checkout (the tile's
-  and the top's routes take about three hours together).
-- CI (`make test`) took 33.5 minutes on a clean clone of commit d7bbc07 (the machine busy with a drc run), above the 20-minute aim.
+  and the top's routes take about two and a half hours together).
+- CI (`make test`) passed on a clean clone of commit aa8f399 in 38 minutes,
+  at the lowest priority beside the top's signoff run, so its time on a
+  quiet machine was not measured; `.ci/run` now runs the top's function
+  checks beside the tile's placement.
 
 ## Use
 
