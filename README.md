@@ -98,10 +98,6 @@ tile's on the database of commit d85387f.
   should each become one procedure.
 - `make signoff` has not run end to end from a clean checkout (the tile's
   and the top's routes take about two and a half hours together).
-- CI (`make test`) passed on a clean clone of commit aa8f399 in 38 minutes,
-  at the lowest priority beside the top's signoff run, so its time on a
-  quiet machine was not measured; `.ci/run` now runs the top's function
-  checks beside the tile's placement.
 
 ## Use
 
@@ -112,7 +108,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench, coverage and mutants, the tile through placement, the floorplan and scan check, and `signoff --early` on both levels |
+| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench, coverage and mutants (beside the tile's placement), the tile through placement, the floorplan and scan check, and `signoff --early` on both levels; 953 s on a clean clone of commit 226d7be on an otherwise idle machine |
 | `make cases` | stimulus and expected outputs of every bench run, from the reference model |
 | `make bench` | the bench on the RTL with Verilator, outside signoff |
 | `make tile-place`, `make top-place` | each level through placement; every stage saves a database under `build/` |
