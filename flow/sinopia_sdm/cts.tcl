@@ -41,7 +41,10 @@ clock_tree_synthesis -clk_nets [join $control_nets " "] \
   -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable
 
-# each sram clock pin joins the leaf net whose buffer is nearest
+# each sram's clock pins get a buffer of their own beside the sram, fed from the input of
+# the leaf buffer nearest to them, so that the sram sits at a leaf's depth. hung on that leaf
+# itself, the two srams' four 25 fF clock pins loaded one leaf net with 100 fF and gave its
+# five flops 86.4 ps of clock slew at TT against 60
 proc nearest_leaf {iterm} {
   lassign [tree_center [$iterm getBBox]] x y
   set best ""
@@ -52,14 +55,41 @@ proc nearest_leaf {iterm} {
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best [[$inst findITerm Y] getNet]
+      set best $inst
     }
   }
   if {$best eq ""} { error "no leaf buffer for [[$iterm getInst] getName]" }
   return $best
 }
+set pins_by_sram [dict create]
 foreach iterm $sram_clock_pins {
-  $iterm connect [nearest_leaf $iterm]
+  dict lappend pins_by_sram [[$iterm getInst] getName] $iterm
+}
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers 0
+dict for {name iterms} $pins_by_sram {
+  set leaf [nearest_leaf [lindex $iterms 0]]
+  set feed [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] sram_clock_$sram_buffers]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms { $iterm connect $net }
+  # west of the sram's clock pins, which face west; legalized with the repairs below
+  set pin_x 1e9
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [tree_center [$iterm getBBox]] x y
+    set pin_x [expr {min($pin_x, $x)}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set width [expr {[[$buffer getMaster] getWidth] / double($dbu)}]
+  $buffer setLocation [expr {round(($pin_x - 1.0 - $width) * $dbu)}] \
+    [expr {round($sum_y / [llength $iterms] * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: sram_clock_$sram_buffers for $name, fed beside [$leaf getName]"
+  incr sram_buffers
 }
 
 # budgets from the mean arrival, repair at SS, then hold at both corners
