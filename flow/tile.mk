@@ -83,7 +83,7 @@ tile-cts: $(TILE_BUILD)/cts.odb
 tile-route: $(TILE_BUILD)/groute.odb
 
 $(TILE_BUILD)/cts.hash: $(TILE_BUILD)/place.odb FORCE
-	$(call tile_hash,$(TILE_BUILD)/place.odb flow/sdm_tile/cts.tcl flow/sdm_tile/arrival.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
+	$(call tile_hash,$(TILE_BUILD)/place.odb flow/sdm_tile/cts.tcl flow/sdm_tile/clock_tree.tcl flow/sdm_tile/arrival.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
 
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.hash
 	$(call tile_openroad_route,flow/sdm_tile/cts.tcl,cts)

@@ -107,3 +107,73 @@ The cell check passes: the tile has 52,923 cells, 20.0% SLVT and 66.4%
 utilization (58.0% at the start); the top has 27,629 cells of its own,
 8.7% SLVT, and 87.4% of its core under cells, taps and macros (14.5% of the
 area beside the macros).
+
+Views with the derates put back
+-------------------------------
+
+``flow/sdm_tile/views.tcl`` now measures, in each corner's session, every
+input's setup and hold slack (rise and fall) with the SDC's derates and
+again with them set to 1.0, and raises that input's setup and hold checks
+in the written view by the difference. At SS, ``sym_data[18]`` gains 30.2
+and 31.2 ps of setup and 29.8 and 30.7 ps of hold; 1,148 values of 287
+inputs change in each view. Outputs are left as written.
+
+The effect was measured on the second pass's extracted top (the database
+of ``runs/top_second_pass.rst``) and on the stock tile, with the model
+sessions of ``make checks`` run once with the old views and once with the
+new ones, against the same flat sessions. Model minus flat slack at the
+tile pins, range over the pins of each group (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, func SS
+     - Setup, old views
+     - Setup, new views
+     - Hold, old views
+     - Hold, new views
+   * - ``sym_``
+     - 0 to +36.9
+     - -0.9 to +6.0
+     - 0 to +13.6
+     - -24.1 to 0
+   * - ``ctl_``
+     - 0 to +27.8
+     - -8.4 to 0
+     - -20.0 to +14.6
+     - -38.2 to 0
+   * - ``rst_n``
+     - 0 to +51.0
+     - -2.6 to +20.4
+     - -4.2 to +14.7
+     - -33.2 to 0
+   * - ``ld_``
+     - -32.5 to +56.1
+     - -65.2 to +31.4
+     - -12.6 to +48.8
+     - -37.8 to +24.4
+   * - ``ps_``
+     - -29.0 to +26.8
+     - -56.2 to 0
+     - 0 to +41.1
+     - -14.2 to +18.1
+   * - ``scan_``
+     - -14.1 to +52.7
+     - -15.0 to +27.4
+     - -10.0 to +41.3
+     - -35.4 to +33.0
+   * - ``dec_``, ``llr_`` (outputs, unchanged)
+     - -13.3 to 0
+     - -13.3 to 0
+     - 0 to +30.6
+     - 0 to +30.6
+
+The new views are safe-side at most pins, and at FF they show the flat
+design's hold miss into tile 0 (``ld_in_addr[0]``: flat -2.2 ps, old views
++8.2, new views -7.5), which the old views hid. They do not reach the
+10 ps of the specification. Two causes remain, both seen with every derate
+set to 1.0 in both kinds of session: the model sessions count the port
+budgets from a mean clock arrival about 10 ps earlier than the flat ones
+(only the top's own 4,195 flops, which the tree clocks ahead of the tiles'
+74,624), and an output's view has one arc, the late path's, so that its
+hold comes out 17 to 21 ps late at ``dec_``, ``llr_`` and ``ps_out``.
