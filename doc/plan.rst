@@ -404,6 +404,24 @@ from the control section into tile 0.
 Clock gates sit on the pipeline stages (by valid), the table banks (by load
 enable), and the control's configuration, divider and accumulator registers.
 
+Inside the tile, the top of the tree is built by the flow rather than by the
+tree builder. A BUFx16f root stands at the ``clk`` pin and five trunk buffers
+at the centres of its loads; the trunk for the east third of the tile is a
+second BUFx16f at the pin, so that its long wire costs no extra stage. The
+ungated registers, which lie along the four edges, get one root buffer for
+each edge. Clock gates with 100 flops or more are ICGx5 and drive the first
+level of their subtree themselves; the builder makes only the subtrees below
+the gates and the register roots. The stock tree took 232 to 269 ps from the
+pin, most of it in delay buffers that matched the ungated registers to the
+gates and in the 75 um from the pin to a root in mid-die.
+
+The control section's tree below its branch point is made by the tree
+builder, with the same change at its large gates (ICGx5, no root buffer
+below). A leaf that comes 20 ps or more after the mean of the leaves moves to
+the nearest buffer of the same level, and each SRAM's clock pins get a buffer
+of their own fed beside the nearest leaf, since their 25 fF pins would slow
+the leaf's flops.
+
 Floorplan
 ---------
 
@@ -475,7 +493,10 @@ The planned block outline is about 112 um wide and 910 um tall. With the
 placed tile the top placement run used 161.1 x 1288.4 um, with channels of
 3.78 um, and the larger outline lengthens the clock trunk (see Clocking). The
 top routes on M1 to M7, with M6 and M7 over the tiles carrying the top's grid,
-the clock trunk and the long broadcast nets.
+the clock trunk and the long broadcast nets. The broadcast nets are routed
+like the trunk, as clock nets on M4 to M7 with double spacing: at minimum
+spacing the seven runs beside one another loaded each 170 um stage with 33 to
+48 fF and took 80 to 100 ps a stage at SS.
 
 Power grid
 ----------
@@ -484,11 +505,15 @@ The tile has M1 and M2 rails along its rows and vertical M5 straps, which are
 its supply pins. The top joins them with horizontal M6 straps over the tiles,
 and its vertical M7 straps are the block's supply pins. In the control
 section and the strips the top has rails and M5 straps of its own, and the
-M5 straps cross the SRAMs' horizontal M4 supply stripes.
+M5 straps cross the SRAMs' horizontal M4 supply stripes, at 1.08 um over the
+SRAMs. Each SRAM also has a pair of M7 straps over its middle, so that its
+current does not cross the M6 straps to the column's M7 pitch of 10.8 um.
 
 Static IR drop is limited to 3% of the supply per rail. Since the drops of the
 two levels add, the tile is allowed 1.5% from its M5 pins and the top 1.5%
 from its M7 pins to the tile pins and its own cells. Each SRAM counts at 3 mW.
+Note that signoff adds those 3 mW to the 5.84 mW of the SRAM's Liberty view,
+so its figure for the top counts each SRAM at 8.84 mW.
 
 Budgets
 -------

@@ -101,14 +101,16 @@ earlier than before, and that path lost the skew it had used.
 
 A whole ``signoff run`` of this tile (``-j 4``) passed placement, size,
 structure, lvs, electrical, parasitics, corners, equiv, crossings,
-exceptions, constrained, clocks, sdc and grid, and missed slack: setup -1.3
-ps at SS (2 of 9,376 endpoints) and hold -3.9 ps at FF (10 endpoints, the
-scan path from ``u_error_delay.g_stage[13].stage_data[33]_reg`` to
-``g_stage[4].stage_data[37]_reg/SI``). Its design, bench and coverage
-checks ran in a build folder whose bench vectors had not been generated and
-failed on the missing files, so they say nothing about this tile. The
-misses are left to a timing ECO on the routed database, and the top has not
-yet been routed on this tile's views.
+exceptions, constrained, clocks, sdc, grid, routing, rtl, power, ir,
+gatesim, drc and mutants, and missed slack: setup -1.3 ps at SS (2 of 9,376
+endpoints) and hold -3.9 ps at FF (10 endpoints, the scan path from
+``u_error_delay.g_stage[13].stage_data[33]_reg`` to
+``g_stage[4].stage_data[37]_reg/SI``). Its design, bench and coverage checks
+ran in a build folder whose bench vectors had not been generated and failed
+on the missing files; run again once they were there (``--only
+design,bench,coverage``), all three passed. The misses are left to a timing
+ECO on the routed database, and the top has not yet been routed on this
+tile's views.
 
 Not checked here: the top's flat insertion delay with this tile. In the flat
 top the trunk's last buffer drives the tile pin, which the stock tree
