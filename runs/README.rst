@@ -72,6 +72,33 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 6,915
+   * - top, fourth pass on the hand-built tile's views (flow of commit 88ae6d4)
+     - top_fourth_pass
+     - global route with repair
+     - +12.5
+     - 0
+     - +12.8
+     - 0
+     - not run
+     - 
+   * - top, third pass (flow of commit 643a3ea), routed and extracted
+     - top_third_pass
+     - GDS, whole signoff run, own checks
+     - +32.2 (flat -0.4)
+     - 0
+     - +2.9 (flat +1.8)
+     - 0
+     - 0 (router)
+     - 3,876 (top's own cells)
+   * - tile, hand-built clock tree (commit 68dce7b), routed and extracted
+     - tile_clock_tree
+     - GDS and views, whole signoff run
+     - -1.3
+     - -1.5
+     - -3.9
+     - 0
+     - 0
+     - 6,883
    * - top, second pass (flow of commit 39ee7bf), routed and extracted
      - top_second_pass
      - GDS, whole signoff run, own checks
@@ -128,10 +155,12 @@ typical-only timing view and are estimates.
      - 
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
-top has been routed to GDS twice, the first time through signoff's checks
-with drc in a run of its own, the second through one whole run. Slack figures of the routed rows are on
+top has been routed to GDS three times, the first time through signoff's
+checks with drc in a run of its own, the second and third through one whole
+run each. Slack figures of the routed rows are on
 extracted parasitics with propagated clocks. ``signoff.csv`` holds the
-figures of the last recorded signoff run and is written by ``signoff run
+figures of the last recorded signoff run of each level (the tile with the
+hand-built clock tree, the top's third pass) and is written by ``signoff run
 --record``.
 
 The placed tile, from ``build/sdm_tile/place.odb`` (cells, taps and the M5

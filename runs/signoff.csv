@@ -1,29 +1,29 @@
 name,figure,value
 sdm_tile,bench_cycles,13662
 sdm_tile,bench_symbols_per_cycle,16
-sdm_tile,cell_area_um2,6914.96
+sdm_tile,cell_area_um2,6883.06
 sdm_tile,core_area_um2,10471.4
 sdm_tile,die_area_um2,10946.1
 sdm_tile,excepted_endpoints,0
 sdm_tile,exceptions,2
-sdm_tile,hold_slack_ns,0.002761
+sdm_tile,hold_slack_ns,-0.003852
 sdm_tile,period_ns,0.941
-sdm_tile,power_mw,19.3264
-sdm_tile,setup_slack_ns,0.002583
+sdm_tile,power_mw,19.1045
+sdm_tile,setup_slack_ns,-0.001304
 sdm_tile,synth_cells,44928
 sdm_tile,timed_endpoints,19408
-sdm_tile,wire_length_um,183724
+sdm_tile,wire_length_um,182133
 sinopia_sdm,bench_cycles,13662
 sinopia_sdm,bench_symbols_per_cycle,16
-sinopia_sdm,cell_area_um2,3870.6
+sinopia_sdm,cell_area_um2,3875.61
 sinopia_sdm,core_area_um2,206085
 sinopia_sdm,die_area_um2,207544
 sinopia_sdm,excepted_endpoints,0
 sinopia_sdm,exceptions,2
-sinopia_sdm,hold_slack_ns,0.000465
+sinopia_sdm,hold_slack_ns,0.002889
 sinopia_sdm,period_ns,0.941
-sinopia_sdm,power_mw,334.895
-sinopia_sdm,setup_slack_ns,-0.086899
+sinopia_sdm,power_mw,334.778
+sinopia_sdm,setup_slack_ns,0.032242
 sinopia_sdm,synth_cells,20177
 sinopia_sdm,timed_endpoints,28554
-sinopia_sdm,wire_length_um,192862
+sinopia_sdm,wire_length_um,194131

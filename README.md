@@ -25,79 +25,85 @@ column is in `runs/sinopia_sdm_route.png`.
 
 ## Status
 
-The design is not signed off. The tile is routed, extracted and streamed to
-GDS, with its hand-off views (LEF, GDS, Liberty at SS, TT and FF, netlist,
-SPEF, SDC), and its whole `signoff run` ends in SIGNOFF PASS. The top has
-been placed, clocked and routed twice on the tile's final views; the second
-pass (flow of commit 39ee7bf) routed clean, was extracted and streamed to
-GDS, and went through one whole `signoff run` and the project's own checks. That
-run ended in SIGNOFF FAIL with 22 checks passed, drc among them; it read the
-first pass's pending list, whose mended rows failed as stale, and a run of
-those checks with the new list leaves setup, IR drop and clock slew open.
-Its misses are listed in `signoff/pending` and below. Figures come from the
-runs recorded in `runs/`: the top's in `runs/top_second_pass.rst`, the
-tile's on the database of commit d85387f.
+The design is not signed off, since the project's own checks still miss. The tile of commit d85387f is routed, extracted
+and streamed to GDS with its hand-off views, and its whole `signoff run` ends
+in SIGNOFF PASS. The top's third pass (flow of commit 643a3ea, on that tile's
+views) routed clean, was extracted and streamed to GDS, and its whole
+`signoff run` ends in SIGNOFF PASS (29 checks passed); the project's own checks still miss the
+insertion-delay limit, the decision registers' offset at FF and flat setup by
+0.4 ps. The tile flow now builds the top of the tile's clock tree itself
+(commit 68dce7b); that tile is routed and signed off except for 1.3 ps of
+setup and 3.9 ps of hold, and the top on its views has reached global route
+(commit 88ae6d4). Every miss is listed in `signoff/pending` and below.
+Figures come from the runs recorded in `runs/`: the top's in
+`runs/top_third_pass.rst`, the new tile tree's in `runs/tile_clock_tree.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 941 ps | tile routed and extracted (signoff): setup +2.6 ps, hold +2.8 ps at FF | `runs/tile_route.rst` |
-| | | top routed and extracted (signoff, tiles by their views): setup -86.9 ps, hold met at FF; flat: setup -114.4 ps, hold -2.2 ps | `runs/top_second_pass.rst` |
+| Clock, SS 0.63 V 100 C | 941 ps | tile of commit d85387f, routed and extracted (signoff): setup +2.6 ps, hold +2.8 ps at FF | `runs/tile_route.rst` |
+| | | tile with the hand-built tree (signoff): setup -1.3 ps, hold -3.9 ps at FF, open | `runs/tile_clock_tree.rst` |
+| | | top, third pass, routed and extracted (signoff, tiles by their views): setup +32.2 ps, hold +2.9 ps at FF; flat: setup -0.4 ps, hold +1.8 ps | `runs/top_third_pass.rst` |
 | Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | bench, `runs/verification.rst` |
 | Latency | at most 8 to decisions, 14 to LLRs | 7 and 13, checked in every bench cycle | bench |
-| Tile cells | ceiling 54,000 (estimate 27,000) | 44,928 after synthesis, 52,923 routed | `runs/tile_route.rst` |
+| Tile cells | ceiling 54,000 (estimate 27,000) | 44,928 after synthesis, 52,923 routed (52,527 with the hand-built tree) | `runs/tile_route.rst` |
 | Control cells | ceiling 34,000 (estimate 17,000) | 20,195 after synthesis | `runs/top_place.rst` |
 | CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | `runs/tile_candidates.rst` |
-| SLVT share | at most 35% at each level | tile 20.0%, top 8.6% of its own cells, both routed (`make cell-check`) | `runs/top_second_pass.rst` |
+| SLVT share | at most 35% at each level | tile 20.0% (20.2% with the hand-built tree), top 8.6% of its own cells, both routed (`make cell-check`) | `runs/top_third_pass.rst` |
 | Tile outline | twice as wide as tall, 58% at start | 147.96 x 73.98 um, 58.0% at start, 66.0% routed | `runs/tile_route.rst` |
 | Channels | at most 10 um | 3.78 um (die 161.08 x 1288.44 um) | `runs/top_place.rst` |
 | Coverage | 90% of lines and branches | 99.56% and 98.87% | `runs/verification.rst` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `runs/verification.rst` |
-| Tile insertion delay and skew at SS | 350 ps, 80 ps | 232-269 ps (mean 251), 40.8 ps (signoff) | `runs/tile_route.rst` |
-| Insertion delay to any flop | 595 ps | 648.8 ps at SS, 483.1 ps at FF (flat, extracted), open | `runs/top_second_pass.rst` |
-| Skew overall | 100 ps | 101.2 ps at SS, 71.8 ps at FF (flat, extracted); decision registers up to +32.7 ps from the mean at FF against 30, open | `runs/top_second_pass.rst` |
+| Tile insertion delay and skew at SS | 350 ps, 80 ps | 232-269 ps (mean 251), 40.8 ps (signoff); with the hand-built tree 151.6-187.0 ps (mean 170.8), 35.3 ps (flow's report) | `runs/tile_route.rst`, `runs/tile_clock_tree.rst` |
+| Insertion delay to any flop | 595 ps | 656.0 ps at SS, 491.4 ps at FF (flat, extracted, third pass), open | `runs/top_third_pass.rst` |
+| Skew overall | 100 ps | 97.1 ps at SS, 70.0 ps at FF (flat, extracted); decision registers up to +31.0 ps from the mean at FF against 30, open | `runs/top_third_pass.rst` |
 | Tile IR drop | 1.5% (block's share of 3%) | 0.49% | `runs/tile_route.rst` |
 | Tile DRC, LVS, routing | no error | pass | `runs/tile_route.rst` |
 | Tile signoff | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (commit 076173f, same tile database as d85387f) | `runs/tile_route.rst` |
-| Top DRC, LVS, IR drop | see the limits files | drc pass (439 of 2,193 windows, signoff's draw); lvs pass; IR drop 1.679% at the SRAMs against 1.5 (every other cell within 0.69%) | `runs/top_second_pass.rst` |
+| Top DRC, LVS, IR drop | see the limits files | drc pass (439 of 2,193 windows, signoff's draw); lvs pass; IR drop 0.83% (5.8 mV) on VDD, 0.74% on VSS, counting each SRAM at 8.84 mW | `runs/top_third_pass.rst` |
+| Top signoff | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (third pass, tile views of commit d85387f); power 334.8 mW, clock slew 30.8 ps at TT | `runs/top_third_pass.rst` |
 
 ### Open items
 
-- Clock insertion: the flat design's flops see the clock at up to 648.8 ps
-  at SS against 595 (`make clock-check`). The tile pins get it at 403-420
-  ps, and the tile's own tree takes up to 269 ps from its pin, with six
-  `delaybuf_*_clk` buffers (about 85 ps at SS) between the pin and the
-  ungated registers' root that balance them against the gated branches.
-  Skew over all flops is 101.2 ps at SS against 100.
-- Decision registers at FF: in tiles 0 to 7 they sit up to 32.7 ps after
-  the mean over all flops, against 30 ps.
-- Setup at SS: the control broadcast (`ctl_valid` and the others) misses by
-  86.9 ps with the tiles' views and by 114.4 ps flat. Its runs lie on M7 at
-  minimum spacing, and after extraction each 170 um stage takes 80 to 100
-  ps, twice the double-spaced clock trunk's. Global route, which counts no
-  coupling, had shown +3.2 ps.
-- Hold at FF, flat: `ld_addr[0]_reg` into tile 0 misses by 2.2 ps; the
-  tiles' views do not show it.
-- The tiles' Liberty views are optimistic by up to about 66 ps at their
-  pins: OpenSTA's `write_timing_model` leaves out the SDC's timing derates
-  (`runs/checks.rst`). The top's signoff run times the tiles by those views,
-  so flat timing (`make checks`) is the one to trust until the views carry
-  the derates.
-- IR drop: 1.679% (11.8 mV) at the SRAMs' supply pins against 1.5%; every
-  other cell of the top is within 0.69%.
-- Clock slew at TT: five control flops (`response_data_line[94]_reg` the
-  worst) see 86.4 ps against 60; their leaf buffer stands about 1 um away,
-  and the cause is not yet read.
+- Clock insertion: the flat design's flops see the clock at up to 656.0 ps
+  at SS against 595 (`make clock-check`, third pass). The latest flops are
+  the control section's, behind its largest clock gate, and the tile flops
+  reach 649.6 ps (tile pins at 416-428 ps, then up to 221 ps inside the
+  tile). The tile's hand-built tree and the control section's gate and leaf
+  changes address both, and are built up to the top's global route.
+- Decision registers at FF: in tile 5 they sit 31.0 ps after the mean over
+  all flops, against 30 ps.
+- Flat setup at SS: `sym_data[9]` into tile 0 misses by 0.4 ps. The tile
+  views of the third pass leave out the SDC's derates at the tile's inputs,
+  so the top's repair saw 36.8 ps more slack there than flat timing does.
+- The tile's Liberty views: those of commit 68dce7b raise each input's
+  checks by the derates' share and show the flat hold miss that the old ones
+  hid, but still differ from flat timing by up to about 65 ps at some pins,
+  against 10 ps (`runs/checks.rst`). Two causes are known: a mean clock
+  arrival that the model sessions take from the top's own flops only, and
+  one arc per output, the late path's.
+- The tile with the hand-built tree misses signoff's slack by 1.3 ps
+  (setup, 2 endpoints) and 3.9 ps (hold, 10 scan-shift endpoints); a timing
+  ECO on its routed database is the next step, then the top's detailed
+  route on its views.
+- 735 of the control section's 4,115 registers are placed outside it, in
+  the strips and the channel over tile 0. A region and soft channel
+  blockages were tried at placement and dropped (`runs/top_fourth_pass.rst`).
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
 - Figures through the SRAM pins rest on its typical-only timing view and are
-  estimates.
+  estimates. Signoff counts each SRAM at its Liberty view's 5.84 mW plus the
+  3 mW of the limits file, more than the 3 mW of the specification.
 - Repeated script lines: the ordering of flops into chains
-  (`flow/lib/scan.tcl`, `flow/sinopia_sdm/scan.tcl`) and the west strip's
+  (`flow/lib/scan.tcl`, `flow/sinopia_sdm/scan.tcl`), the west strip's
   M3 closure (`flow/sinopia_sdm/place.tcl`, `flow/sinopia_sdm/groute.tcl`)
-  should each become one procedure.
-- `make signoff` has not run end to end from a clean checkout (the tile's
-  and the top's routes take about two and a half hours together).
+  and the removal of the root buffer below a resized clock gate
+  (`flow/sdm_tile/cts.tcl`, `flow/sinopia_sdm/cts.tcl`) should each become
+  one procedure.
+- `make signoff` has not run end to end from a clean checkout. It takes
+  about seven hours here (the tile's and the top's detailed routes alone take
+  1 to 3 hours each); its layout stages are saved, so a later `make signoff`
+  goes on from the last finished stage and reruns the signoff runs.
 
 ## Use
 
