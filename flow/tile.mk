@@ -96,9 +96,10 @@ $(TILE_BUILD)/groute.odb: $(TILE_BUILD)/groute.hash
 	$(call tile_openroad_route,flow/sdm_tile/route.tcl,route)
 	@sed -n "1,/^Startpoint/p" $(TILE_BUILD)/groute.rpt | head -n -1
 
-.PHONY: tile-droute tile-eco tile-final tile-views tile-gds
+.PHONY: tile-droute tile-eco tile-timing-eco tile-final tile-views tile-gds
 tile-droute: $(TILE_BUILD)/route.odb
 tile-eco: $(TILE_BUILD)/eco.odb
+tile-timing-eco: $(TILE_BUILD)/timing_eco.odb
 tile-final: $(TILE_BUILD)/final.odb
 tile-views: $(addprefix $(TILE_BUILD)/views/sdm_tile,.lef .v .spef .gds _ss.lib _tt.lib _ff.lib)
 tile-gds: $(TILE_BUILD)/final.gds
@@ -118,8 +119,16 @@ $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.hash
 	$(call tile_openroad_route,flow/sdm_tile/eco.tcl,eco)
 	@cat $(TILE_BUILD)/eco.rpt
 
-$(TILE_BUILD)/final.hash: $(TILE_BUILD)/eco.odb FORCE
-	$(call tile_hash,$(TILE_BUILD)/eco.odb flow/sdm_tile/final.tcl flow/sdm_tile/arrival.tcl constraints/sdm_tile.func.sdc constraints/sdm_tile.shift.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
+# setup and hold repaired on extracted wires, the changed nets routed again
+$(TILE_BUILD)/timing_eco.hash: $(TILE_BUILD)/eco.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/eco.odb flow/sdm_tile/timing_eco.tcl flow/lib/extract.tcl flow/lib/route.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
+
+$(TILE_BUILD)/timing_eco.odb: $(TILE_BUILD)/timing_eco.hash
+	$(call tile_openroad_route,flow/sdm_tile/timing_eco.tcl,timing_eco)
+	@cat $(TILE_BUILD)/timing_eco.rpt
+
+$(TILE_BUILD)/final.hash: $(TILE_BUILD)/timing_eco.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/timing_eco.odb flow/sdm_tile/final.tcl flow/sdm_tile/arrival.tcl constraints/sdm_tile.func.sdc constraints/sdm_tile.shift.sdc $(TILE_LIBRARY),$(TILE_TOOLS))
 
 $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/views/sdm_tile.lef $(TILE_BUILD)/views/sdm_tile.v $(TILE_BUILD)/views/sdm_tile.spef &: $(TILE_BUILD)/final.hash
 	$(call tile_openroad_route,flow/sdm_tile/final.tcl,final)

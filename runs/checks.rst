@@ -177,3 +177,100 @@ budgets from a mean clock arrival about 10 ps earlier than the flat ones
 (only the top's own 4,195 flops, which the tree clocks ahead of the tiles'
 74,624), and an output's view has one arc, the late path's, so that its
 hold comes out 17 to 21 ps late at ``dec_``, ``llr_`` and ``ps_out``.
+
+Views over slew, with early output arcs
+---------------------------------------
+
+Five more causes were found on the third pass's extracted top (the stock
+tile's views, the flat sessions of ``runs/top_third_pass.rst``), and
+``flow/sdm_tile/views.tcl`` now handles each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Size at func SS
+     - Change in the views
+   * - The derate correction also counted the derates on the tile SDC's
+       reference register, which the top replaces with its own
+     - about 10 ps at every input
+     - the shift of the port's own arrival is taken back out
+   * - Input checks were taken at a step input, while some top nets reach
+       the tile at 200 to 280 ps of slew (``ld_in_data`` of tile 0, driven
+       by an INVx1 into 17.6 fF) and slow the tile's hold buffers
+     - +69.1 ps at ``ld_in_data[30]`` of tile 0
+     - checks are tables over six data slews (5 to 400 ps)
+   * - The top's clock reaches each tile pin at about 58 ps of slew, which
+       slows the tile's root buffer
+     - mean latency 205.0 against 198.8 ps
+     - every check and output arc is also a table over five clock slews
+       (5 to 100 ps)
+   * - An output had one arc, the latest path's, which the top also took
+       for hold
+     - 17 to 20 ps late for hold
+     - a second arc from the earliest path, marked with an ``sdf_cond``
+       of its own, since the timer keeps only one of two arcs that
+       otherwise match
+   * - Output arcs lay above the tile's own arrival at the port
+     - about 8.6 ps
+     - each arc keeps the slope over load that ``write_timing_model``
+       wrote, shifted to the arrival measured at loads of 11.5 fF and up
+
+The model sessions were run again with views of the stock tile written this
+way, against the same flat sessions (worst model minus flat slack of each
+group, setup / hold, and the number of pins more than 10 ps apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, func SS
+     - Views of the third pass
+     - Views over slew, with early arcs
+   * - ``ld_``
+     - +69.1 / +48.7, 1,302
+     - -57.3 / +2.7, 3
+   * - ``ps_``
+     - -29.4 / +41.4, 6,014
+     - -42.1 / -22.9, 258
+   * - ``scan_``
+     - +54.4 / +41.2, 256
+     - -11.8 / +12.7, 8
+   * - ``rst_n``
+     - +44.7 / +16.6, 16
+     - +3.7 / -2.0, 0
+   * - ``ctl_``
+     - +25.3 / -17.9, 80
+     - +2.8 / -24.6, 16
+   * - ``sym_``
+     - +36.8 / +12.8, 512
+     - +13.4 / -11.4, 512
+   * - ``dec_``, ``llr_``
+     - -13.5 / +31.7, 1,344
+     - -12.4 / +13.1, 1,344
+
+At func TT and FF the ``sym_``, ``dec_``, ``llr_``, ``rst_n`` and ``scan_``
+groups now come within 10 ps; over the six sessions the check's misses fell
+from 48 to 34. The check still fails, for these reasons:
+
+- The port budgets of the top's SDC count from the mean clock arrival at
+  the registers that the timer sees. With the tiles as macros, signoff's
+  mean leaves out the tiles' flops; in the flat design it includes them.
+  The two means are 10.5 ps apart at func SS and 39 ps at shift SS, and
+  every pin whose worst path starts or ends at a top port moves by that
+  much. Taken out by hand, ``sym_``, ``dec_`` and ``llr_`` come within
+  about 3 ps. This is a difference between signoff's top run and the flat
+  design, not one that the views can carry.
+- At some pins the views are more pessimistic than flat timing:
+  ``ps_in_sum_d2[0]`` of tiles 7, 9, 11 and 13 (-30 to -42 ps setup),
+  ``ld_in_valid`` of tiles 0 and 4 (-57 and -45), hold at ``ps_in`` of
+  tile 7 (-17 to -23) and at ``ctl_valid`` of every tile (-20 to -25).
+  Only some tiles show the first three, though all share one netlist and
+  SPEF, which points at constants from tied or untimed neighbour pins in
+  the flat design (194 ``ps_`` pins are untimed there). Not confirmed.
+- In shift mode 2,542 ``ld_``, 128 ``ctl_`` and 442 ``scan_`` checks have a
+  slack only in the model: flat timing cuts the functional captures with
+  ``scan_en`` high, while the views' checks have no condition on it.
+- Below about 5.8 fF the tile's arrival at an output hardly changes with
+  the load, so the output arcs are matched only from 11.5 fF up.
+
+Each view now takes 2.5 to 3.5 minutes at one thread and is 1.9 MB.

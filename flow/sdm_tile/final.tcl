@@ -2,7 +2,7 @@ source flow/lib/stage.tcl
 source flow/sdm_tile/setup.tcl
 source flow/sdm_tile/arrival.tcl
 
-open_stage eco
+open_stage timing_eco
 set views $build_dir/views
 file mkdir $views
 set report $build_dir/final.rpt

@@ -5,6 +5,21 @@ read_db $build/route.odb
 set report $build/reports/final.rpt
 file delete $report
 
+# global_connect passes over cells marked dont_touch, which left the broadcast repeaters' supply pins
+# unconnected in the database, so they are released for it
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "final: [llength $held] cells under dont_touch connected to the supplies"
+
 # database, DEF and netlist before extraction, which drops the router's patches
 save_stage final
 write_def $build/final.def
