@@ -112,7 +112,58 @@ design,bench,coverage``), all three passed. The misses are left to a timing
 ECO on the routed database, and the top has not yet been routed on this
 tile's views.
 
-Not checked here: the top's flat insertion delay with this tile. In the flat
-top the trunk's last buffer drives the tile pin, which the stock tree
-served through the port driver's 75 um of wire, so the flat gain is expected
-to be about 30 ps rather than the 82 ps seen on the tile alone.
+Timing ECO
+----------
+
+``flow/sdm_tile/timing_eco.tcl`` is a stage of its own between the port
+buffers and the final database (``make tile-timing-eco``). It extracts the
+port-buffered database with the hand-off rules in a separate session,
+repairs setup (sizing and faster flavors only, with 5 ps of margin) and
+hold (10 ps of margin, since flat timing across the hierarchy has read hold
+inside a tile a few ps worse than the tile alone), legalizes the new and
+resized cells with every other cell locked, and routes again only the nets
+of added, resized, moved or reconnected cells. Two first tries failed and
+shaped it: extraction in the same session drops the router's patches from
+the database, after which detailed routing found over a million violations
+and crashed; and a cell sized up in place overlapped its locked neighbour,
+which the fill's placement check stopped (DPL-0033).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow's figures)
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - extracted, before repair
+     - -1.3
+     - -3.7
+   * - after repair, new nets without wires
+     - +4.3
+     - +10.0
+   * - routed again and extracted
+     - +0.5
+     - +8.4
+
+Hold repair added 1,224 BUFx2 for the 1,255 endpoints within its margin
+(the tool's summary line says 60), setup repair sized 3 cells up, swapped
+the flavor of one and the inputs of 6, and 4,504 nets were routed again:
+3,448, 291, 202 and 0 violations, no antenna violation, 55 minutes at 8
+threads for the whole stage. The tile now has 53,751 cells, 249 under the
+ceiling of 54,000 (the hold margin cost most of the 1,224 new ones),
+6,972.5 um^2 and 19.8% SLVT; its insertion delay at SS is 151.2 to
+187.2 ps (mean 171.1), skew 36.1 ps, and the decision registers sit
+14.2 ps before the mean.
+
+A whole ``signoff run`` of the tile after the ECO (``-j 3``, ``--record``,
+about an hour beside the top's) ended in ``SIGNOFF PASS sdm_tile: 26 passed``:
+setup +0.5 ps at SS, hold +7.3 ps at FF, power 19.2 mW, IR drop 0.49%,
+drc and lvs pass. The three slack rows were removed from the pending list.
+
+The tile after its timing ECO, from ``build/sdm_tile/final.def``:
+
+.. image:: sdm_tile_eco_route.png
+
+In the flat top of the fourth pass (``runs/top_fourth_pass.rst``) this
+tile's flops see the clock at 538.9 to 583.0 ps at SS, with the tile pins
+at 404.2 to 411.7 ps: the tile's own tree takes 170.5 to 171.5 ps there,
+about 60 ps less than the stock tree's 221 ps in the third pass.
