@@ -524,6 +524,15 @@ uncertainty 8 ps, and hold is met at FF as well as SS. Derates are 5% early
 and late on cells and nets. Every port is driven by a ``BUFx2`` and loaded
 with 4 fF.
 
+The tile closes setup with 5 ps and hold with 10 ps to spare, on its own
+extracted wires, in a timing ECO after its port buffers, because timing
+across the hierarchy has read hold inside a tile a few ps worse than the
+tile alone. The top times the tiles through Liberty views written from the
+routed tile, one corner a session. Their input checks and output arcs are
+tables over data and clock slew, taken with the derates of the tile's SDC,
+and each output has a second arc for its earliest path, since hold at the
+top would otherwise take the latest.
+
 Top ports
 ^^^^^^^^^
 

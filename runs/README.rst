@@ -72,15 +72,24 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 6,915
-   * - top, fourth pass on the hand-built tile's views (flow of commit 88ae6d4)
+   * - tile, timing ECO on the routed database (commit ca56a7f)
+     - tile_clock_tree
+     - GDS and views, whole signoff run
+     - +0.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 6,973
+   * - top, fourth pass on the hand-built tile's views (flow of commit 88ae6d4, final stage of ca56a7f), routed and extracted
      - top_fourth_pass
-     - global route with repair
-     - +12.5
+     - GDS, whole signoff run, own checks
+     - +13.3 (flat +5.0)
      - 0
-     - +12.8
+     - +3.1 (flat -12.1)
      - 0
-     - not run
-     - 
+     - 0 (router)
+     - 3,831 (top's own cells)
    * - top, third pass (flow of commit 643a3ea), routed and extracted
      - top_third_pass
      - GDS, whole signoff run, own checks
@@ -155,12 +164,13 @@ typical-only timing view and are estimates.
      - 
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
-top has been routed to GDS three times, the first time through signoff's
-checks with drc in a run of its own, the second and third through one whole
-run each. Slack figures of the routed rows are on
+top has been routed to GDS four times, the first time through signoff's
+checks with drc in a run of its own, the others through one whole run
+each. Slack figures of the routed rows are on
 extracted parasitics with propagated clocks. ``signoff.csv`` holds the
-figures of the last recorded signoff run of each level (the tile with the
-hand-built clock tree, the top's third pass) and is written by ``signoff run
+figures of the last recorded signoff run of each level (the tile after its
+timing ECO, the top's fourth pass, whose power of 25.1 mW counts no tile;
+see ``top_fourth_pass.rst``) and is written by ``signoff run
 --record``.
 
 The placed tile, from ``build/sdm_tile/place.odb`` (cells, taps and the M5

@@ -86,6 +86,165 @@ branch (``u_force_gate``) now ends at 877.2 ps and its ungated registers at
 806.4 to 879.4 ps, against 907.8 and 797.0 to 895.5 ps in the third pass;
 these estimates lie about 260 ps above the extracted flat figures.
 
-Not done: detailed route, extraction, signoff and the own checks of this
-pass. The tile it uses still misses signoff's slack by 1.3 ps (setup) and
-3.9 ps (hold), and needs its ECO first.
+Detailed route ran at 11 threads beside the tile's timing ECO and took
+2 h 17 min: 11,046, 843, 579, 2, 1 and 0 violations after its six passes,
+no antenna violation. The broadcast repeaters, kept under ``dont_touch`` at
+the tree stage, were passed over by ``global_connect`` when the fill was
+placed, and their supply pins stayed unconnected in the database (all 133);
+the final stage now releases every ``dont_touch`` cell for one
+``global_connect``. Extracted, with the views of the tile before its ECO
+(flow's report): setup +47.1 ps at SS, hold +4.1 ps at FF.
+
+Signoff
+-------
+
+The tile's timing ECO was run first (``runs/tile_clock_tree.rst``), and the
+top's final stage, GDS and signoff took that tile's views, now written as
+tables over data and clock slew with early output arcs
+(``runs/checks.rst``). One whole ``signoff run`` of the top (``-j 11``,
+``--record``) beside the tile's (``-j 3``):
+
+It passed 28 checks and failed one, levels: the tile's own run, started
+beside it, had not finished when levels was judged, so no passing run of
+the tile had yet judged the new tile GDS. Run alone once the tile's run had
+passed (``--only levels``), levels passed. The whole run's power check
+counted no tile for the same reason (25.1 mW, SRAMs and top cells only), so
+power and ir were run again after it (``--only power,ir,levels``):
+power 332.7 mW (each tile at the 19.22 mW of its own run), IR drop 0.83%
+(5.8 mV) on VDD and 0.74% (5.18 mV) on VSS, both at the SRAMs, as in the
+third pass. ``runs/signoff.csv`` holds the whole run's figures, its power
+among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third pass
+     - Fourth pass
+   * - setup at SS (tiles by their views)
+     - +32.2 ps
+     - +13.3 ps (``sym_data[16]`` into tile 0)
+   * - hold at FF
+     - +2.9 ps
+     - +3.1 ps
+   * - clock slew at TT
+     - 30.8 ps
+     - 29.0 ps
+   * - drc
+     - pass
+     - pass (439 of 2,193 windows, signoff's draw; 165,682 markers in 17
+       rules that stock blocks break too, not judged), 89 minutes
+   * - lvs, equiv, mutants, gatesim, bench, coverage
+     - pass
+     - pass
+
+The setup figure is 33.8 ps below the flow's +47.1 ps on the views of the
+tile before its ECO. The worst path is a symbol input into tile 0, whose
+check in the new views follows the input's slew and no longer counts the
+derates on the tile SDC's reference register; the two effects were not
+measured apart.
+
+Own checks
+----------
+
+Clock check (``make clock-check``) and cell check on the extracted top, with
+the flat sessions of func SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third pass
+     - Fourth pass
+   * - tile clock pins at SS
+     - 415.8 to 428.4 ps
+     - 404.2 to 411.7 ps
+   * - tile flops at SS, min / max / mean
+     - 600.0 / 649.6 / 625.4 ps
+     - 538.9 / 583.0 / 563.0 ps
+   * - control and top flops at SS, min / max / mean
+     - 558.8 / 656.0 / 614.2 ps
+     - 562.2 / 627.9 / 603.6 ps
+   * - insertion delay at SS (limit 595)
+     - 656.0 ps
+     - 627.9 ps (``u_ctrl.force_gain[63]_reg``)
+   * - skew at SS / FF (limit 100)
+     - 97.1 / 70.0 ps
+     - 89.1 / 76.6 ps
+   * - decision registers from the mean at FF (limit 30)
+     - +31.0 ps (tile 5)
+     - -7.0 to -14.7 ps
+   * - flat timing, func SS setup
+     - -0.4 ps
+     - +5.0 ps
+   * - flat timing, func FF hold
+     - +1.8 ps
+     - -12.1 ps (``sym_data[58]`` into tile 1's input register)
+   * - cells, SLVT share
+     - top 28,126 own cells, 8.6%
+     - top 27,629 own cells, 8.5%; tile 53,751, 19.8%
+
+The tile's own tree took 60 ps out of every tile flop's arrival, and the
+tile pins came 5 to 17 ps earlier, so the tiles now meet the insertion
+limit with 12 ps to spare and the decision registers sit before the mean.
+The control section has become the latest part of the design by 40 ps on
+average: its branch point is matched to the tile pins, but below it the
+builder's tree takes about 195 ps (three buffer levels above the clock
+gates, then two below), against the tile's 155 ps. Since the top's own
+flops lie later than the tiles', the mean clock arrival that the top's
+port budgets count from is 29 ps later with the tiles as views (signoff:
+only the top's own flops) than in the flat design at FF, and the symbol
+inputs' hold, +3.1 ps in signoff, is -12.1 ps flat. Building the top of the
+control section's tree by hand, as the tile's is, addresses both.
+
+The shift simulation (``make scan-check``) passes at both levels: 8 chains
+of 583 flops in the tile, and at the top 8 chains of 524 or 525 control
+flops and then tiles 0 to 15 (9,852 or 9,853 flops), 10,365 shift cycles.
+
+Flat timing across the hierarchy (``make flat-timing``, all six sessions;
+worst slack, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS / TNS
+   * - func SS
+     - +5.0
+     - +21.4
+   * - func TT
+     - +155.5
+     - +6.3
+   * - func FF
+     - +178.0
+     - -12.1 / -1,159.4
+   * - shift SS
+     - +7,291.5
+     - +33.8
+   * - shift TT
+     - +7,410.6
+     - +7.6
+   * - shift FF
+     - +7,480.4
+     - -9.1 / -634.1
+
+Both hold misses are the symbol inputs into the tiles' input registers
+(``sym_data[58]`` into tile 1 the worst), for the reason given above.
+
+Model against flat timing (``make model-timing``, views over slew with
+early arcs) fails on 51 items. The mean clock arrival that the port budgets
+count from is 565.2 ps flat and 603.6 ps with the tiles as views at func SS
+(38.5 ps; 28.5 at FF), and every ``sym_``, ``dec_`` and ``llr_`` pin moves
+by 20 to 40 ps with it. Beyond that reference, the views are pessimistic
+by up to 34.9 ps at ``ps_in_sum_y2[17]`` of tile 7, 47.2 ps at
+``ctl_valid`` hold and 26.8 ps at ``ld_in_valid`` of tile 0, and in shift
+mode 2,542 ``ld_``, 128 ``ctl_`` and 442 ``scan_`` checks have a slack in
+only one of the sessions, as on the third pass (``runs/checks.rst``).
+
+The routed column and its control section with tile 0, from
+``build/sinopia_sdm/final.def``:
+
+.. image:: sinopia_sdm_pass4_route.png
+
+.. image:: sinopia_sdm_pass4_control.png
