@@ -1,4 +1,6 @@
 source $::env(FLOW_DIR)/sinopia_sdm/setup.tcl
+source $::env(FLOW_DIR)/sdm_tile/clock_tree.tcl
+
 
 read_timing
 read_db $build/place.odb
@@ -30,35 +32,65 @@ foreach iterm [$control_branch getITerms] {
   }
 }
 
-# control section's tree below its branch point, gated nets listed so that they get a tree too.
-# the builder doesn't balance the gated branches: behind ICGx1 and a root buffer, the gates of
-# 100 flops or more came 30 to 65 ps after the ungated registers at SS (u_force_gate, 424 flops,
-# 643 ps on the mean against 578), so those gates get ICGx5 and drive their first level themselves
+# the control section's top of the tree is built here, as in the tile, and the builder makes only
+# the subtrees below it. In the fourth pass the branch ran on to a buffer in mid-section and the
+# builder's own tree followed (a root buffer and four levels to the ungated registers, three levels
+# above each gate and two below): extracted, the section's flops came at 562.2 to 627.9 ps at SS
+# (mean 603.6) against the tiles' 538.9 to 583.0 (mean 563.0), and insertion was 627.9 against 595.
+# Now the branch buffer in the strip drives five trunk buffers, which drive the gates and four
+# register roots directly. Gates of 100 flops or more get ICGx5.
+set root_buffer [asap7_cell BUFx16f SL]
+set clock_buffer [asap7_cell BUFx12f SL]
 set large_gate [asap7_cell ICGx5 SL]
 set large_gate_flops 100
-set control_nets [list [$control_branch getName]]
-set large_gates 0
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  lappend control_nets [$gated getName]
-  if {[llength [$gated getITerms]] - 1 >= $large_gate_flops} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set points {}
+foreach iterm [$control_branch getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend points [list [sta_pin $iterm] {*}[center_of $inst]]
+  }
+}
+set large_gates 0
+foreach inst $gates {
+  if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1 >= $large_gate_flops} {
     replace_cell [sta::find_instance [$inst getName]] $large_gate
     incr large_gates
   }
 }
+
+# the ungated registers: a subtree root for each of four groups by location
+set register_groups 4
+set subtree_nets {}
+set index 0
+foreach group [location_groups $points $register_groups] {
+  lassign $group center pins
+  insert_buffer -net [$control_branch getName] -buffer_cell $root_buffer -load_pins $pins -location $center \
+    -buffer_name control_register_root_${index}_ -net_name control_register_clk_$index
+  lappend subtree_nets [[[last_inst control_register_root_${index}_] findITerm Y] getNet]
+  incr index
+}
+foreach inst $gates {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} { lappend subtree_nets $net }
+}
+
 set_wire_rc -clock -layer M5
-set clock_buffer [asap7_cell BUFx12f SL]
-clock_tree_synthesis -clk_nets [join $control_nets " "] \
+clock_tree_synthesis -clk_nets [join [lmap net $subtree_nets {$net getName}] " "] \
   -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable
 
+# below a large gate or a register root, the builder's subtree root buffer is taken out where it
+# drives at most eight buffers, so that the gate or root drives the first level itself (an ICGx5
+# that drove 16 took 60 to 85 ps in the estimate, later than with the root buffer)
 set removed 0
-foreach name $control_nets {
-  set net [$block findNet $name]
+foreach net $subtree_nets {
   set driver [[$net getFirstOutput] getInst]
-  if {[[$driver getMaster] getName] ne $large_gate} continue
+  if {[[$driver getMaster] getName] ne $large_gate && ![string match control_register_root_* [$driver getName]]} continue
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
@@ -66,12 +98,13 @@ foreach name $control_nets {
   if {[llength $loads] != 1} continue
   set buffer [[lindex $loads 0] getInst]
   if {![string match clkbuf_0_* [$buffer getName]]} continue
+  if {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1 > 8} continue
   set output [$buffer findITerm Y]
-  set upper [sta::find_net $name]
+  set upper [sta::find_net [$net getName]]
   set lower [sta::find_net [[$output getNet] getName]]
   foreach iterm [[$output getNet] getITerms] {
     if {$iterm eq $output} continue
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [sta_pin $iterm]
     disconnect_pin $lower $pin
     connect_pin $upper $pin
   }
@@ -79,7 +112,24 @@ foreach name $control_nets {
   delete_net $lower
   incr removed
 }
-puts "clock tree: $large_gates control gates resized, $removed root buffers removed below them"
+
+# the branch point drives a trunk buffer at each of five groups of its loads (the register roots
+# and the gates), which the builder's subtrees then follow
+estimate_parasitics -placement
+set trunk_groups 5
+set points {}
+foreach iterm [$control_branch getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lappend points [list [sta_pin $iterm] {*}[center_of [$iterm getInst]]]
+}
+set index 0
+foreach group [location_groups $points $trunk_groups] {
+  lassign $group center pins
+  insert_buffer -net [$control_branch getName] -buffer_cell $clock_buffer -load_pins $pins -location $center \
+    -buffer_name control_trunk_${index}_ -net_name control_trunk_clk_$index
+  incr index
+}
+puts "clock tree: [llength $gates] control gates, $large_gates resized, $removed subtree roots removed below them, $register_groups register roots, $index trunk buffers"
 
 # some of the control section's registers lie in the strips and the channel over tile 0, and the
 # builder hung their leaves on a buffer in mid-section (east-strip leaves 100 to 140 um from it,
@@ -102,7 +152,7 @@ set leaves {}
 set parents {}
 set sum 0.0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_[$control_branch getName]_regs [$inst getName]]} continue
+  if {![string match clkbuf_leaf_*_control_register_clk_* [$inst getName]]} continue
   set mean [leaf_mean $inst]
   if {$mean eq ""} continue
   lappend leaves [list $inst $mean]
@@ -136,7 +186,8 @@ foreach entry $leaves {
 puts "clock tree: $moved of [llength $leaves] control leaves moved to a nearer buffer"
 
 # each sram's clock pins get a buffer of their own beside the sram, fed from the input of
-# the leaf buffer nearest to them, so that the sram sits at a leaf's depth. hung on that leaf
+# the nearest leaf buffer of the ungated registers (a gated leaf would gate the sram's clock),
+# so that the sram sits at a leaf's depth. hung on that leaf
 # itself, the two srams' four 25 fF clock pins loaded one leaf net with 100 fF and gave its
 # five flops 86.4 ps of clock slew at TT against 60
 proc nearest_leaf {iterm} {
@@ -144,7 +195,7 @@ proc nearest_leaf {iterm} {
   set best ""
   set best_distance 1e9
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    if {![string match clkbuf_leaf_*_control_register_clk_* [$inst getName]]} continue
     lassign [tree_center [$inst getBBox]] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
@@ -194,6 +245,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/sinopia_sdm/clock_repairs.tcl
 estimate_parasitics -placement
+report_arrival $report "clock arrival after the tree"
 report_timing_summary $report 0
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10

@@ -36,6 +36,7 @@ set_global_routing_region_adjustment [list 0 0 $tile_west [expr {[[$block getDie
   -layer M3 -adjustment 1.0
 global_route -resistance_aware -critical_nets_percentage 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
+report_arrival $report "clock arrival on global-route parasitics"
 report_timing_summary $report 0
 
 # repair on global-route parasitics

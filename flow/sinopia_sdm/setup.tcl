@@ -30,3 +30,28 @@ proc read_timing {} {
     read_liberty -corner $corner $tile_views/sdm_tile_[string tolower $corner].lib
   }
 }
+
+# clock arrival (mean of early and late, the port budgets' measure) at the top's registers and at
+# the tile clock pins, per corner, on the parasitics that stand
+proc report_arrival {file title} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set times {}
+  dict for {pin by_corner} $pins {
+    dict for {corner time} $by_corner { dict lappend times $corner [expr {$time * 1e12}] }
+  }
+  set out [open $file a]
+  puts $out "\n$title"
+  dict for {corner values} $times {
+    set tile_pins {}
+    foreach pin [get_pins -quiet g_tile*/clk] {
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      dict for {clock by_corner} $arrival {
+        if {[dict exists $by_corner $corner]} { lappend tile_pins [expr {[dict get $by_corner $corner] * 1e12}] }
+      }
+    }
+    puts $out [format "arrival %s    top registers %d: min %.1f, mean %.1f, max %.1f ps; tile pins %d: %.1f to %.1f ps" \
+      $corner [llength $values] [tcl::mathfunc::min {*}$values] [expr {[dict get $means $corner] * 1e12}] \
+      [tcl::mathfunc::max {*}$values] [llength $tile_pins] [tcl::mathfunc::min {*}$tile_pins] [tcl::mathfunc::max {*}$tile_pins]]
+  }
+  close $out
+}

@@ -49,13 +49,15 @@ set root_net [tree_stage $clock_tree $net [dict get $clock_tree x] $root_y]
 tree_split $clock_tree $root_net $root_y $low_sinks
 tree_split $clock_tree $root_net $root_y $high_sinks
 
-# control branch: back down the strip to the middle of the control section, then across on M6
+# control branch: back down the strip to the middle of the control section's height, where its
+# buffer in the strip is the branch point; the section's own trunk buffers (flow/sinopia_sdm/cts.tcl)
+# hang on it. A branch buffer a third of the way across the section, on M6, balanced the wires to
+# those trunk buffers but put the section's registers 11 ps later on the mean and 22 ps later at
+# the latest, at global route
 set core [$block getCoreArea]
 set control_y [expr {([$core yMin] / double($dbu) + [lindex $low_sinks 0 0]) / 2 - 20.0}]
-set control_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set net [tree_run $clock_tree $root_net $root_y $control_y]
-set net [tree_stage $clock_tree $net [dict get $clock_tree x] $control_y]
-set control_branch [tree_stage $clock_tree $net $control_x $control_y]
+set control_branch [tree_stage $clock_tree $net [dict get $clock_tree x] $control_y]
 foreach iterm $control_sinks {
   $iterm connect $control_branch
 }

@@ -5,10 +5,12 @@ read_db $build/floorplan.odb
 read_constraints
 source $::env(FLOW_DIR)/sinopia_sdm/trunk.tcl
 
-# the control branch ends in one trunk buffer, the root of the control section's own tree
+# the control branch ends in its buffer in the west strip; one trunk buffer in the middle of the
+# section stands in for the section's own trunk buffers (flow/sinopia_sdm/cts.tcl), which it drives
 foreach iterm [$control_branch getITerms] {
   if {[$iterm isInputSignal]} { $iterm disconnect }
 }
+set control_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 tree_stage $clock_tree $control_branch $control_x [expr {$control_y + 1.0}]
 set control_root "$tree_last/A"
 
