@@ -385,7 +385,7 @@ middle of the column, so every tile pin is the same length of wire from the
 port, about 1,300 um for the 1,288 um column. The trunk and tree run on M7
 (vertical) and M6 at minimum width with double spacing. The extraction rules
 give every width the resistance of the minimum width, so a wider wire would
-only add capacitance. Repeaters are SLVT BUFx12f at most 170 um apart, 26 in
+only add capacitance. Repeaters are SLVT BUFx12f at most 170 um apart, 25 in
 all with the control's branch. Timed at floorplan with the extracted wire
 figures (12.5 ohm/um and 0.12 fF/um on M7), the trunk reaches the tile pins
 in 412 to 416 ps at SS, above the 360 ps planned when the tile was expected
@@ -415,12 +415,22 @@ the gates and the register roots. The stock tree took 232 to 269 ps from the
 pin, most of it in delay buffers that matched the ungated registers to the
 gates and in the 75 um from the pin to a root in mid-die.
 
-The control section's tree below its branch point is made by the tree
-builder, with the same change at its large gates (ICGx5, no root buffer
-below). A leaf that comes 20 ps or more after the mean of the leaves moves to
-the nearest buffer of the same level, and each SRAM's clock pins get a buffer
-of their own fed beside the nearest leaf, since their 25 fF pins would slow
-the leaf's flops.
+The control section's branch ends at a buffer in the west strip, level with
+the middle of the section, and the top of the section's tree is built by the
+flow as in the tile. The branch buffer drives five trunk buffers at the
+centres of five groups of its loads; those are the clock gates and four root
+buffers, one for each group of the ungated registers by location. Clock gates
+with 100 flops or more are ICGx5, and below a large gate or a register root
+the builder's root buffer is taken out where it would drive at most eight
+buffers. The builder makes only the subtrees. A leaf that comes 20 ps or more
+after the mean of the register leaves moves to the nearest buffer of the same
+level, and each SRAM's clock pins get a buffer of their own, fed beside the
+nearest leaf of the ungated registers, since their 25 fF pins would slow the
+leaf's flops. With the builder's tree below a buffer in mid-section, the
+section's flops came about 40 ps after the tiles' and set the insertion delay
+(``runs/top_fourth_pass.rst``); a branch buffer a third of the way across the
+section, which balanced the wires to the trunk buffers, put them 11 ps later
+on the mean at global route (``runs/top_fifth_pass.rst``).
 
 Floorplan
 ---------

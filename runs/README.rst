@@ -81,6 +81,15 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 6,973
+   * - top, fifth pass: control section's tree built by hand (flow of commit eb6a647 from the tree onward, on the fourth pass's placement and the ECO'd tile's views), routed and extracted
+     - top_fifth_pass
+     - GDS, whole signoff run, own checks
+     - +37.5 (flat +4.9)
+     - 0
+     - +4.0 (flat +4.0)
+     - 0
+     - 0 (router)
+     - 3,881 (top's own cells)
    * - top, fourth pass on the hand-built tile's views (flow of commit 88ae6d4, final stage of ca56a7f), routed and extracted
      - top_fourth_pass
      - GDS, whole signoff run, own checks
@@ -164,13 +173,12 @@ typical-only timing view and are estimates.
      - 
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
-top has been routed to GDS four times, the first time through signoff's
+top has been routed to GDS five times, the first time through signoff's
 checks with drc in a run of its own, the others through one whole run
 each. Slack figures of the routed rows are on
 extracted parasitics with propagated clocks. ``signoff.csv`` holds the
 figures of the last recorded signoff run of each level (the tile after its
-timing ECO, the top's fourth pass, whose power of 25.1 mW counts no tile;
-see ``top_fourth_pass.rst``) and is written by ``signoff run
+timing ECO, the top's fifth pass) and is written by ``signoff run
 --record``.
 
 The placed tile, from ``build/sdm_tile/place.odb`` (cells, taps and the M5
