@@ -104,10 +104,13 @@ agreement with flat timing misses at 30 items. Every miss is listed in
   1 to 3 hours each). Every stage of both levels now reruns only when the
   content of its inputs changes, so a `make signoff` in a fresh checkout of
   the same commit, with the same build folder, goes on from the last
-  finished stage. One started from a clean checkout of commit eb6a647 went
-  through the tile's synthesis, floorplan, placement, clock tree and global
-  route at low priority beside the fifth pass, and was stopped in the tile's
-  detailed route to free memory for the fifth pass's signoff run and checks.
+  finished stage. One started from a clean checkout of commit eb6a647 at
+  low priority beside the fifth pass, stopped once to free memory and
+  resumed at the stage where it stopped, has built the tile through its
+  detailed route: every stage's hash equals that of the signed-off tile's
+  build, and the routed tile database is identical to it, byte for byte.
+  The rest (the tile's ECO stages, views and signoff run, the whole top,
+  its signoff run and the own checks) has not run from that checkout.
 - The top's fifth pass reused the fourth pass's synthesis and placement,
   which were made on the views of the tile before its timing ECO; a rebuild
   from commit eb6a647 synthesizes and places on the ECO'd tile's views.
