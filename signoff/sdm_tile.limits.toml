@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at 58% starting utilization, fixed at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+max = 10950

@@ -58,3 +58,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 16.0
+
+# outline of the column and control section, fixed at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+max = 207600
