@@ -1,4 +1,4 @@
-# detailed routing and fill, shared by both levels
+# detailed routing, fill and ECO legalization, shared by both levels
 
 # detailed route on the global router's guides, with up to three rounds of antenna
 # repair by diodes, each routed again; the counts go to report
@@ -28,4 +28,23 @@ proc place_fill {} {
   filler_placement $fill_cells
   global_connect
   check_placement
+}
+
+# every placed cell is locked around an ECO's legalization, so that only new and freed cells move;
+# cells for which the optional test (a command prefix called with the cell) is true stay free
+proc lock_placed {{free_test ""}} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {$free_test ne "" && [{*}$free_test $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+proc unlock_placed {locked} {
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
 }

@@ -34,8 +34,8 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# chains by location: vertical bands west to east, each run south to north in strips that alternate direction
-proc scan_stitch {chains strip_height in_port out_port} {
+# scan flops by location: vertical bands west to east, each run south to north in strips that alternate direction
+proc scan_bands {chains strip_height} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set strip [expr {round($strip_height * $dbu)}]
@@ -47,7 +47,7 @@ proc scan_stitch {chains strip_height in_port out_port} {
   }
   set flops [lsort -integer -index 0 $flops]
   set count [llength $flops]
-  set lengths {}
+  set bands {}
   set first 0
   for {set k 0} {$k < $chains} {incr k} {
     set last [expr {($k + 1) * $count / $chains - 1}]
@@ -58,25 +58,41 @@ proc scan_stitch {chains strip_height in_port out_port} {
       set key [expr {$row % 2 ? -$x : $x}]
       lappend band [list $row $key $inst]
     }
-    set band [lsort -integer -index 0 [lsort -integer -index 1 $band]]
-    set net [scan_port_net $block ${in_port}\[$k\]]
-    foreach entry $band {
-      set inst [lindex $entry 2]
-      [$inst findITerm SI] connect $net
-      set output [$inst findITerm QN]
-      set net [$output getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [$inst getName]_scan]
-        $output connect $net
-      }
+    lappend bands [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $band]] {lindex $entry 2}]
+    set first [expr {$last + 1}]
+  }
+  return $bands
+}
+
+# a band's flops in a row from the net given, returning the last flop's output net
+proc scan_link {flops net} {
+  set block [ord::get_db_block]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$inst getName]_scan]
+      $output connect $net
     }
+  }
+  return $net
+}
+
+# one chain a band, from scan input k to scan output k
+proc scan_stitch {chains strip_height in_port out_port} {
+  set block [ord::get_db_block]
+  set lengths {}
+  set k 0
+  foreach band [scan_bands $chains $strip_height] {
+    set net [scan_link $band [scan_port_net $block ${in_port}\[$k\]]]
     set out [$block findBTerm ${out_port}\[$k\]]
     set old [$out getNet]
     $out disconnect
     $out connect $net
     if {$old ne "NULL"} { remove_dead_driver $old }
     lappend lengths [llength $band]
-    set first [expr {$last + 1}]
+    incr k
   }
   return $lengths
 }

@@ -63,3 +63,47 @@ proc location_groups {points count} {
   }
   return $result
 }
+
+# the builder's root buffer of a subtree is taken out below a gate of the master given or a driver
+# of the name pattern given, where it drives at most max_loads, so that the driver drives the first
+# level itself; returns how many were taken out
+proc remove_subtree_roots {nets gate_master {root_pattern ""} {max_loads 1000000}} {
+  set removed 0
+  foreach net $nets {
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne $gate_master && ($root_pattern eq "" || ![string match $root_pattern [$driver getName]])} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$buffer getName]]} continue
+    if {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1 > $max_loads} continue
+    set output [$buffer findITerm Y]
+    set upper [sta::find_net [$net getName]]
+    set lower [sta::find_net [[$output getNet] getName]]
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} continue
+      set pin [sta_pin $iterm]
+      disconnect_pin $lower $pin
+      connect_pin $upper $pin
+    }
+    delete_instance [sta::find_instance [$buffer getName]]
+    delete_net $lower
+    incr removed
+  }
+  return $removed
+}
+
+# a gate of at least the given number of flops becomes the large gate; returns how many did
+proc resize_large_gates {gates master flops} {
+  set resized 0
+  foreach inst $gates {
+    if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1 >= $flops} {
+      replace_cell [sta::find_instance [$inst getName]] $master
+      incr resized
+    }
+  }
+  return $resized
+}

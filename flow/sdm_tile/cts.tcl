@@ -40,13 +40,7 @@ set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
-set large_gates 0
-foreach inst $gates {
-  if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1 >= $large_gate_flops} {
-    replace_cell [sta::find_instance [$inst getName]] $large_gate
-    incr large_gates
-  }
-}
+set large_gates [resize_large_gates $gates $large_gate $large_gate_flops]
 
 # the ungated registers lie along the four edges: a subtree root for each edge
 set register_groups 4
@@ -76,30 +70,7 @@ clock_tree_synthesis \
   -sink_clustering_enable
 
 # below a large gate, the builder's subtree root buffer is taken out
-set removed 0
-foreach net $subtree_nets {
-  set driver [[$net getFirstOutput] getInst]
-  if {[[$driver getMaster] getName] ne $large_gate} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] != 1} continue
-  set buffer [[lindex $loads 0] getInst]
-  if {![string match clkbuf_0_* [$buffer getName]]} continue
-  set output [$buffer findITerm Y]
-  set upper [sta::find_net [$net getName]]
-  set lower [sta::find_net [[$output getNet] getName]]
-  foreach iterm [[$output getNet] getITerms] {
-    if {$iterm eq $output} continue
-    set pin [sta_pin $iterm]
-    disconnect_pin $lower $pin
-    connect_pin $upper $pin
-  }
-  delete_instance [sta::find_instance [$buffer getName]]
-  delete_net $lower
-  incr removed
-}
+set removed [remove_subtree_roots $subtree_nets $large_gate]
 estimate_parasitics -placement
 
 # the top: a root at the port, which keeps the port's driver off the long wires, and a trunk

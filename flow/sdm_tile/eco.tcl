@@ -14,19 +14,11 @@ remove_fillers
 global_route -start_incremental
 
 # only the new buffers may move in legalization
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
+set fixed [lock_placed]
 set before [llength [$block getInsts]]
 buffer_ports -inputs -outputs -buffer_cell [asap7_cell BUFx2 R]
 detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
+unlock_placed $fixed
 set added [expr {[llength [$block getInsts]] - $before}]
 
 # the port nets lost their old pins, so their wires are drawn again

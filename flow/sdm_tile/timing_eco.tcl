@@ -46,13 +46,7 @@ remove_fillers
 global_route -start_incremental
 
 # only new and resized cells may move in legalization
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
+set fixed [lock_placed]
 # cells are sized, swapped to a faster flavor or have their inputs swapped, never rebuffered: the rebuffering
 # move builds its trees from the global router's guides, which a routed database loads without pins (RSZ-0074)
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap"
@@ -66,9 +60,7 @@ foreach inst $fixed {
   }
 }
 detailed_placement
-foreach inst $fixed {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+unlock_placed $fixed
 
 # wires of every net on a new, resized or moved cell are drawn again
 set added 0

@@ -55,13 +55,7 @@ foreach iterm [$control_branch getITerms] {
     lappend points [list [sta_pin $iterm] {*}[center_of $inst]]
   }
 }
-set large_gates 0
-foreach inst $gates {
-  if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1 >= $large_gate_flops} {
-    replace_cell [sta::find_instance [$inst getName]] $large_gate
-    incr large_gates
-  }
-}
+set large_gates [resize_large_gates $gates $large_gate $large_gate_flops]
 
 # the ungated registers: a subtree root for each of four groups by location
 set register_groups 4
@@ -87,31 +81,7 @@ clock_tree_synthesis -clk_nets [join [lmap net $subtree_nets {$net getName}] " "
 # below a large gate or a register root, the builder's subtree root buffer is taken out where it
 # drives at most eight buffers, so that the gate or root drives the first level itself (an ICGx5
 # that drove 16 took 60 to 85 ps in the estimate, later than with the root buffer)
-set removed 0
-foreach net $subtree_nets {
-  set driver [[$net getFirstOutput] getInst]
-  if {[[$driver getMaster] getName] ne $large_gate && ![string match control_register_root_* [$driver getName]]} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] != 1} continue
-  set buffer [[lindex $loads 0] getInst]
-  if {![string match clkbuf_0_* [$buffer getName]]} continue
-  if {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1 > 8} continue
-  set output [$buffer findITerm Y]
-  set upper [sta::find_net [$net getName]]
-  set lower [sta::find_net [[$output getNet] getName]]
-  foreach iterm [[$output getNet] getITerms] {
-    if {$iterm eq $output} continue
-    set pin [sta_pin $iterm]
-    disconnect_pin $lower $pin
-    connect_pin $upper $pin
-  }
-  delete_instance [sta::find_instance [$buffer getName]]
-  delete_net $lower
-  incr removed
-}
+set removed [remove_subtree_roots $subtree_nets $large_gate control_register_root_* 8]
 
 # the branch point drives a trunk buffer at each of five groups of its loads (the register roots
 # and the gates), which the builder's subtrees then follow

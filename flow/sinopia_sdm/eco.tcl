@@ -36,17 +36,11 @@ puts $out "outside core  [llength $moved] cells moved in: [lmap entry $moved { [
 repeat_scan_returns 150.0 [asap7_cell BUFx12f SL] eco_scan_return $out
 
 # only the moved and new cells may move in legalization
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact [lmap entry $moved { lindex $entry 0 }] $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
+set fixed [lock_placed [list apply {{before moved inst} {
+  expr {![dict exists $before [$inst getName]] || $inst in $moved}
+}} $before [lmap entry $moved { lindex $entry 0 }]]]
 detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
+unlock_placed $fixed
 foreach entry $moved {
   [lindex $entry 0] setPlacementStatus [lindex $entry 1]
 }
