@@ -2,13 +2,14 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff-tile signoff-top own-checks
 
-# the tile's layout and views, then its signoff run
-signoff-tile: tile-final tile-gds tile-views
-	signoff run signoff/sdm_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sdm_tile
+# the tile's layout and views, then its signoff run, whose figures go to runs/signoff.csv;
+# the benches read their stimulus from build/cases
+signoff-tile: tile-final tile-gds tile-views cases
+	signoff run signoff/sdm_tile.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/sdm_tile
 
 # the top on the tile's views
-signoff-top: top-final top-gds
-	signoff run signoff/sinopia_sdm.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sinopia_sdm
+signoff-top: top-final top-gds cases
+	signoff run signoff/sinopia_sdm.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/sinopia_sdm
 
 # the project's own checks: scan shift, four-state reset, flat timing, clock tree, cells
 own-checks: scan-check xcheck checks
