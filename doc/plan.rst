@@ -347,36 +347,50 @@ Clocking
 There is one clock, ``clk``, at 941 ps in the functional mode and 10 ns in
 scan shift. The requirements allow at most 595 ps of insertion delay to any
 flop and 350 ps inside a tile, with 100 ps of skew overall and 80 ps inside a
-tile. They are shared out as follows at SS.
+tile. They were shared out as follows at SS, and the last column gives the
+built design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 34 14 14 38
 
    * - Part
      - Plan
      - Requirement
+     - Built, SS
    * - Clock port to a tile's ``clk`` pin, or to the control's branch point
      - 360 ps
      -
+     - 401.2 to 411.6 ps
    * - Tile ``clk`` pin to its flops
      - 220 ps
      - 350 ps
+     - 151.2 to 187.2 ps
    * - Clock port to any flop
      - 580 ps
      - 595 ps
+     - 583.2 ps
    * - Skew inside a tile
      - 70 ps
      - 80 ps
+     - 36.1 ps
    * - Skew between the tile pins and the control's flops
      - 30 ps
      -
+     - control's flops 4.8 ps before the tiles' on the mean
    * - Skew overall
      - 100 ps
      - 100 ps
+     - 65.0 ps
    * - Decision registers against the mean arrival
      - within 30 ps
      -
+     - 7.8 to 19.4 ps early
+
+The built figures come from the top's fifth pass (flow of commit eb6a647 on
+the tile of commit ca56a7f), routed, extracted and timed flat by the
+project's clock check. The tile's own tree is measured on the tile alone
+after its timing ECO, by the flow's report.
 
 At the top, a hand-placed balanced binary tree in the west strip drives the
 16 tile clock pins, which sit at the same offset on every tile's west edge. It
@@ -387,11 +401,12 @@ port, about 1,300 um for the 1,288 um column. The trunk and tree run on M7
 give every width the resistance of the minimum width, so a wider wire would
 only add capacitance. Repeaters are SLVT BUFx12f at most 170 um apart, 25 in
 all with the control's branch. Timed at floorplan with the extracted wire
-figures (12.5 ohm/um and 0.12 fF/um on M7), the trunk reaches the tile pins
+figures (12.5 ohm/um and 0.12 fF/um on M7), the trunk reached the tile pins
 in 412 to 416 ps at SS, above the 360 ps planned when the tile was expected
-to be 50 um tall. With about 220 ps inside a tile, the insertion delay is
-about 630 ps against the 595 ps limit (see the README for the measured
-figure).
+to be 50 um tall. Routed and extracted, it reaches them in 401.2 to
+411.6 ps. The tile's own tree therefore had to come well under the planned
+220 ps. Built by hand, it takes 151.2 to 187.2 ps from the pin, and the
+latest flop sees the clock at 583.2 ps, 11.8 ps within the limit.
 
 The control section's clock is a further branch from the same root, run back
 down with the same wire length and the same repeaters, so that its flops
@@ -463,27 +478,42 @@ on average (flops take 0.29 to 0.36 um\ :sup:`2`), the estimate gives
    27000 \times 0.11 = 2970 \ \mu m^2, \qquad
    2970 / 0.58 = 5120 \ \mu m^2 = 2h \cdot h,
 
-so h = 50.6 um and w = 101 um, about 100 x 50 um. The first synthesis sets
-the outline from its own cell area. With 4 candidates the tile has 5,731
-um\ :sup:`2` of cells after synthesis and 6,071 um\ :sup:`2` once scan flops
-are swapped in, so the die is 147.96 x 73.98 um (tile placement run). The tile routes on
-M1 to M5.
+so h = 50.6 um and w = 101 um, about 100 x 50 um. The first synthesis set
+the outline from its own cell area instead. With 4 candidates the tile has
+5,731 um\ :sup:`2` of cells after synthesis and 6,071 um\ :sup:`2` once scan
+flops are swapped in. The floorplan keeps a margin of 1.08 um around the core
+and rounds the height to whole rows of 0.27 um:
+
+.. math::
+
+   6071 / 0.58 = 10467 \ \mu m^2 = (2h - 2.16)(h - 2.16),
+
+so h = 73.97 um, or 274 rows. The die is 147.96 x 73.98 um (10,946
+um\ :sup:`2`), within the specification's goal of at most 10,950
+um\ :sup:`2` for the tile, and the core 145.80 x 71.82 um, 58.0% filled at
+the start. After routing, the port buffers and the timing ECO, the cells take
+6,972.5 um\ :sup:`2`, 66.6% of the core (66.9% with the taps), in the tile of
+commit ca56a7f. The tile routes on M1 to M5.
 
 Column and strips
 ^^^^^^^^^^^^^^^^^
 
-The 16 tiles stand in one column with lane 0 at the south. The 15 channels
-between them are about 4 um, within the limit of 10 um, and carry only the
-chain nets, so the column is 16 x 50 + 15 x 4 = 860 um tall. A few micrometres
-at the north hold the tie cells of tile 15's ``ps_in`` pins.
+The 16 tiles stand in one column with lane 0 at the south, at a pitch of
+77.76 um. The 15 channels between them are 3.78 um, within the limit of
+10 um, and carry only the chain nets, so the column is 16 x 73.98 + 15 x 3.78
+= 1,240.38 um tall (860 um with the planned 100 x 50 um tile). With the
+control section below it and 4.86 um at the north for the tie cells of tile
+15's ``ps_in`` pins, the block is 1,288.44 um tall.
 
-The west strip, about 8 um wide, holds the clock tree, the broadcast tree, the
+The west strip, 8.64 um wide, holds the clock tree, the broadcast tree, the
 scan return repeaters, the ``tile_id`` ties and the west port buffers. The
 top's ``sym_data`` and ``dec_data`` pins of each lane sit beside its tile. The east strip,
-about 4 um wide, holds the LLR port buffers and, beside tile 0, the response
-multiplexer. The block is therefore about 8 + 100 + 4 = 112 um wide. The
-stock tap insertion leaves regions narrower than 14 um without taps, so the
-floorplan script places the strips' taps.
+4.48 um wide, holds the LLR port buffers and, beside tile 0, the response
+multiplexer. The block is therefore 8.64 + 147.96 + 4.48 = 161.08 um wide,
+and its die of 161.08 x 1,288.44 um (207,544 um\ :sup:`2`) is within the
+specification's goal of at most 207,600 um\ :sup:`2`. These are the figures
+of the top's fifth pass. The stock tap insertion leaves regions narrower than
+14 um without taps, so the floorplan script places the strips' taps.
 
 Control region
 ^^^^^^^^^^^^^^
@@ -534,14 +564,15 @@ uncertainty 8 ps, and hold is met at FF as well as SS. Derates are 5% early
 and late on cells and nets. Every port is driven by a ``BUFx2`` and loaded
 with 4 fF.
 
-The tile closes setup with 5 ps and hold with 10 ps to spare, on its own
-extracted wires, in a timing ECO after its port buffers, because timing
-across the hierarchy has read hold inside a tile a few ps worse than the
-tile alone. The top times the tiles through Liberty views written from the
-routed tile, one corner a session. Their input checks and output arcs are
-tables over data and clock slew, taken with the derates of the tile's SDC,
-and each output has a second arc for its earliest path, since hold at the
-top would otherwise take the latest.
+The tile's timing ECO, after its port buffers, repairs setup with 5 ps and
+hold with 10 ps of margin on its own extracted wires, because timing across
+the hierarchy has read hold inside a tile a few ps worse than the tile alone.
+Signoff then gave the tile of commit ca56a7f +0.5 ps of setup slack at SS and
++7.3 ps of hold slack at FF. The top times the tiles through Liberty views
+written from the routed tile, one corner a session. Their input checks and
+output arcs are tables over data and clock slew, taken with the derates of the
+tile's SDC, and each output has a second arc for its earliest path, since hold
+at the top would otherwise take the latest.
 
 Top ports
 ^^^^^^^^^
@@ -637,17 +668,28 @@ Size
    * - Cells, estimate
      - 27,000
      - 17,000
-   * - Cells, ceiling
+   * - ``cells`` in the limits
      - 54,000
      - 34,000
    * - Cells after synthesis
      - 44,928 (4 candidates)
      - 20,195
+   * - Cells routed
+     - 53,751
+     - 28,336
    * - SLVT share of cells
-     - at most 35%
-     - at most 35%
+     - at most 35% (19.8% routed)
+     - at most 35% (8.4% routed)
 
-With 16 tiles the block holds about 16 x 27,000 + 17,000 = 449,000 cells.
-The weighted-distance multipliers and the 72-bit LLR bus set the tile's
-congestion under the SLVT limit, so the tile is judged at global routing
-first.
+The routed figures are those of the tile of commit ca56a7f and of the top's
+fifth pass, without taps, fill and decaps, and the top's count is of its own
+cells. The ``cells`` figure of each limits file is the size that signoff takes
+as planned, and its size check holds the synthesized netlist to 1.5 times it
+(81,000 cells for the tile, 51,000 for the top). The routed count is not held
+to it, so a routed tile above 54,000 cells, after hold buffers, would not be
+a miss.
+
+The estimates gave the block about 16 x 27,000 + 17,000 = 449,000 cells. As
+routed it holds 16 x 53,751 + 28,336 = 888,352 placed cells. The
+weighted-distance multipliers and the 72-bit LLR bus set the tile's congestion
+under the SLVT limit, so the tile is judged at global routing first.
