@@ -44,6 +44,198 @@ The flat-timing, model-timing and clock checks (``make checks``) were built
 and seen to fail on missing files and on a stand-in top with a stock clock
 tree.
 
+Runs on bad inputs
+------------------
+
+Each check was then run once on a bad input, from a checkout of commit
+0456e1a with a build folder of its own, and each ended with a FAIL verdict
+and a non-zero exit for the reason planted. The good inputs were the tile
+after its timing ECO (commit ca56a7f) and the top's fifth pass. Where an
+earlier database truly missed, it served as the bad input. The others are
+copies made bad on purpose, as described below. None of them is kept in
+the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Scripts of commit
+     - Bad input
+     - Verdict
+   * - flat timing (``make flat-timing``)
+     - d85387f
+     - the top's fourth pass (commit c7adcdd), with the same tile
+     - FAIL, hold -12.1 ps at func FF and -9.1 ps at shift FF
+   * - clock (``make clock-check``)
+     - d85387f
+     - the top's fourth pass, as above
+     - FAIL, insertion 627.9 ps at SS
+   * - model against flat (``make model-timing``)
+     - d85387f
+     - the fifth pass, with the FF view missing the hold check of
+       ``sym_data[0]``
+     - FAIL, 32 items (30 on the good views)
+   * - cells (``make cell-check``)
+     - d85387f
+     - the tile with every LVT cell swapped to its SLVT twin
+     - FAIL, SLVT 38.3% of the tile's cells
+   * - scan shift (``make scan-check``)
+     - 751fe86
+     - the tile with the scan input of ``dec_data[5]_reg`` left open, then
+       with its scan enable left open
+     - SCAN FAIL, a chain that stops, then a chain that shifts wrong data
+   * - four-state (``make xcheck``)
+     - 751fe86
+     - the tile's table with its entry gates' enables missing the reset term
+     - XCHECK FAIL, 76 cycles with an unknown output
+   * - floorplan and scan (``make tile-check``)
+     - a3f5611
+     - the tile's floorplan database, before placement and scan stitching
+     - 2 failed
+
+Flat timing and clock
+^^^^^^^^^^^^^^^^^^^^^
+
+The top's fourth pass missed for real: its control section's flops came
+after the tiles' and set the insertion delay, and the symbol inputs' hold
+was negative in flat timing (record "Top, fourth pass (to global route)",
+section Own checks). Its final netlist, SPEF and database were given to the checks with the
+signed-off tile's netlist, SPEF and views (``CHECK_TOP_NETLIST``,
+``CHECK_TOP_SPEF`` and ``CHECK_TOP_ODB`` on ``make flat-timing clock-check
+CHECK_THREADS=3``). The six flat sessions took about 10 minutes each, one at
+a time. Flat timing printed
+
+::
+
+  func FF         178.0          0.0      -12.1      -1159.4   0, 0 in part
+      hold      -12.1  sym_data[58] -> g_tile[1].u_tile/u_input.edge_data[26]_reg
+  shift FF       7480.4          0.0       -9.1       -634.1   0, 0 in part
+  FAIL: 2 item(s)
+    func FF: hold slack -12.1 ps
+    shift FF: hold slack -9.1 ps
+
+and the clock check
+
+::
+
+  insertion 627.9 (limit 595), skew 89.1 (limit 100), the timer's mean with the SRAMs 565.2
+  FAIL: 1 item(s)
+    SS: insertion 627.9 ps to a flop, limit 595
+
+Both reports equal, line for line, those of the fourth pass's own run
+(with the same scripts), so the checks repeat exactly on the same inputs.
+
+Model against flat
+^^^^^^^^^^^^^^^^^^
+
+The check already fails on the fifth pass (30 items, record "Top, fifth
+pass (control section's clock tree)", section Own checks), so the bad input had to add a failure of its
+own. The hold check (``hold_rising``, 14 lines) of ``sym_data[0]`` was taken
+out of a copy of the tile's FF view, the SS and TT views were copied
+unchanged, and the model sessions ran on the copies (``CHECK_TILE_LIB``, ``CHECK_THREADS=2``, 4 min
+22 s). The fifth pass's flat sessions, of the same scripts and inputs, were
+reused. The report held the 30 items of the fifth pass, unchanged, and two
+more:
+
+::
+
+  FAIL: 32 item(s)
+    func FF sym_: 16 time(s) in only one session, the first g_tile[0].u_tile/sym_data[0] hold
+    shift FF sym_: 16 time(s) in only one session, the first g_tile[0].u_tile/sym_data[0] hold
+
+Cells
+^^^^^
+
+No routed database of either level has come near the SLVT limit, so the
+tile's final database was copied and every cell whose master ends in
+``_L`` was swapped to the same cell in ``_SL`` (``swapMaster`` in
+OpenROAD, 9,977 standard cells besides taps and fill). Note that the cell
+check judges only the SLVT share and the starting utilization. The cell
+count is judged by signoff's size check, on the synthesized netlist.
+
+::
+
+  tile (build/bad/final_slvt.odb): 53751 cells, 20598 SLVT (38.3%, limit 35%)
+  FAIL: 1 item(s)
+    tile (build/bad/final_slvt.odb): SLVT 38.3% of cells
+
+Scan shift
+^^^^^^^^^^
+
+Two copies of the tile's final database were made in OpenROAD, one with
+the ``SI`` pin of ``dec_data[5]_reg`` disconnected and one with its ``SE``
+pin disconnected, and each was given to the check with the fifth pass's
+top (``TILE_ODB``, ``SCAN_THREADS=2``, 8 min each, most of it Verilator).
+The open scan input broke chain 0 of the tile, which the trace found before
+any shift:
+
+::
+
+  SCAN FAIL: sdm_tile chain from scan_in[0], after 303 flops: the chain ends without reaching a scan output
+
+The open scan enable leaves the chain's wiring whole, so only the shift
+showed it, at both levels:
+
+::
+
+      0       583            583  inverted         none         -  FAIL
+        scan_out[0] differs from the expected shift in 4937 of 9782 cycles
+  SCAN FAIL sdm_tile
+      0       524           9852      true         none         -  FAIL
+        scan_out[0] differs from the expected shift in 244 of 513 cycles
+  SCAN FAIL sinopia_sdm
+
+Four-state run
+^^^^^^^^^^^^^^
+
+The check passed on the committed RTL first (0 cycles with an unknown
+output, 16 s of simulation), with the synthesized top of the fourth and
+fifth passes (the RTL has not changed since it was synthesized). The bad
+input is a copy of ``sdm_tile_table.sv`` whose entry gates are enabled by
+a write alone, without ``| reset``, given through ``XCHECK_TILE``.
+The entries then hold their unknown start until the first load, and
+symbols read them:
+
+::
+
+  XCHECK unknown dec_data in cycle 54
+  XCHECK cycles with an unknown output 76
+  XCHECK FAIL
+
+Floorplan and scan
+^^^^^^^^^^^^^^^^^^
+
+The tile's floorplan database is a real earlier state of the same tile. It
+was given to the check with the command of ``make tile-check``
+(``CHECK_DB=... openroad -no_init -exit flow/check_floorplan.tcl``), since
+the make target first brings the placement up to date. Every other item
+passed, as it did on the placed database.
+
+::
+
+  FAIL  placement              44928 instances unplaced
+  FAIL  scan chains            lengths , 0 of 4664 scan flops chained; chain 0 stops after 0 flops, chain 1 stops after 0 flops, chain 2 stops after 0 flops, chain 3 stops after 0 flops, chain 4 stops after 0 flops, chain 5 stops after 0 flops, chain 6 stops after 0 flops, chain 7 stops after 0 flops
+  floorplan check: 2 failed
+
+Weakness found
+^^^^^^^^^^^^^^
+
+The floorplan check counts every ``SE`` pin on ``scan_en`` and asks only for
+at least one per scan flop, but the tile's 48 clock gates also have an
+``SE`` pin on that net (4,712 pins for 4,664 flops). A copy of the tile's
+placed database with the scan enable of ``dec_data[5]_reg`` left open therefore
+passed:
+
+::
+
+  ok    scan enable            4711 SE pins on scan_en for 4664 scan flops
+  floorplan check: passed
+
+Up to 48 flops could lose their scan enable and still pass this item. The
+scan shift check fails on the same fault (above), so it is covered by
+``make signoff``, but not in CI. The item should count the ``SE`` pins of
+scan flops alone and ask for exactly one per flop. It has not been changed.
+
 Routed top
 ----------
 
