@@ -109,8 +109,15 @@ proc boundary_loads {pin} {
 }
 
 # worst setup and hold slack and the arrival window at each tile pin but the clock, in ps.
-# in the flat design a pin takes the worst of its boundary loads; on a macro it is timed itself
+# in the flat design a pin takes the worst of its boundary loads; on a macro it is timed itself.
+# the slacks are taken with reconvergence pessimism removal off. a pin's slack inside a tile is
+# the endpoint's required time less the pin's arrival, and that required time carries the credit
+# of whichever path set it, often one launched on the capture register's own leaf (64.6 ps, where
+# the path from the neighbour tile earns 28.4). both sessions find the same common pins in the
+# top's tree, so the difference between them is the same with the credit or without it
 proc write_tile_pins {file tiles} {
+  set crpr [sta::crpr_enabled]
+  sta::set_crpr_enabled 0
   set out [open $file.tmp w]
   puts $out "pin\tdirection\tloads\tsetup\thold\tarrival_max\tarrival_min"
   foreach tile $tiles {
@@ -137,6 +144,27 @@ proc write_tile_pins {file tiles} {
   }
   close $out
   file rename -force $file.tmp $file
+  sta::set_crpr_enabled $crpr
+}
+
+# the kit's clock gate has no rising arc from CLK to GCLK while SE is held at 1, so in shift mode
+# the timer would stop the clock at every gate and leave the registers behind it untimed. each
+# gate's SE is held at 0 instead: with its enable free the gate keeps its unconditional arc and
+# passes both edges, as the cell does with SE high. scan_en's constant then meets these pins at
+# every gate, so that warning (STA-1521) is switched off; the SDCs hold no other inner pin
+proc release_clock_gates {} {
+  set pins {}
+  set instances [sta::leaf_instance_iterator]
+  while {[$instances has_next]} {
+    set inst [$instances next]
+    set cell [$inst liberty_cell]
+    if {$cell ne "NULL" && [string match ICG* [$cell name]]} { lappend pins [$inst find_pin SE] }
+  }
+  $instances finish
+  if {![llength $pins]} { error "no clock gate found" }
+  sta::suppress_msg_id 1521
+  set_case_analysis 0 $pins
+  return [llength $pins]
 }
 
 proc drives_load {driver} {

@@ -29,6 +29,11 @@ foreach tile $tiles {
 }
 puts "parasitics: [expr {[clock seconds] - $start}] s"
 
+# clock gates released ahead of the constraints, so that the port budgets' reference is chosen among all registers
+if {$mode eq "shift"} {
+  puts "clock gates released: [release_clock_gates]"
+}
+
 # clocks propagated, port budgets from the mean arrival at the registers
 set ::clock_tree_built 1
 read_sdc $sdc

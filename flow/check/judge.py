@@ -180,7 +180,8 @@ def flat_timing(args):
                 report.add(f"    {'setup' if kind == 'max' else 'hold':<6}{slack:>9.1f}  {start} -> {end}")
     report.add("")
     report.add("Below each session are its worst setup and hold paths. The five worst of each, and the worst path")
-    report.add(f"to dec_data, are in {args.dir}/MODE_CORNER.paths.")
+    report.add(f"to dec_data, are in {args.dir}/MODE_CORNER.paths. In shift mode every clock gate's SE is held at 0,")
+    report.add("since the kit's gate has no rising arc while SE is 1 and would leave the registers behind it untimed.")
     return report.finish()
 
 
@@ -279,7 +280,9 @@ def model_timing(args):
     report.add(f"Limit: {MODEL_AGREEMENT_PS:.0f} ps on setup and hold slack at each pin, or on the arrival where neither")
     report.add("session has a slack. A flat pin takes the worst of the cells that it drives inside the tile (inputs)")
     report.add("or outside it (outputs), and one without such cells counts as untimed. The clock pin is left to the")
-    report.add("clock check.")
+    report.add("clock check. Both sessions take the pin slacks without clock reconvergence pessimism removal, since")
+    report.add("at a pin inside a tile the timer's required time can carry the credit of another path to the same")
+    report.add("register, and in shift mode both hold every clock gate's SE at 0 so that the gates pass the clock.")
     return report.finish()
 
 

@@ -18,6 +18,12 @@ check_black_boxes
 set tiles [tile_instances]
 
 read_spef $top_spef
+
+# clock gates released ahead of the constraints, so that the port budgets' reference is chosen among all registers
+if {$mode eq "shift"} {
+  puts "clock gates released: [release_clock_gates]"
+}
+
 set ::clock_tree_built 1
 read_sdc $sdc
 
