@@ -112,8 +112,8 @@ proc boundary_loads {pin} {
 # in the flat design a pin takes the worst of its boundary loads; on a macro it is timed itself.
 # the slacks are taken with reconvergence pessimism removal off. a pin's slack inside a tile is
 # the endpoint's required time less the pin's arrival, and that required time carries the credit
-# of whichever path set it, often one launched on the capture register's own leaf (64.6 ps, where
-# the path from the neighbour tile earns 28.4). both sessions find the same common pins in the
+# of whichever path set it (at ctl_valid of tile 5, 76.5 ps from the tile's own reset register,
+# where the path through the pin earns 28.4). both sessions find the same common pins in the
 # top's tree, so the difference between them is the same with the credit or without it
 proc write_tile_pins {file tiles} {
   set crpr [sta::crpr_enabled]
