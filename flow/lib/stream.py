@@ -36,5 +36,8 @@ for cell in merged.each_cell():
         errors += 1
 if errors:
     sys.exit(1)
-merged.write(out)
+# no timestamps, so that the same layout streams to the same bytes and stages keyed on content hold
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"stream: {out}, {merged.cells()} cells")
