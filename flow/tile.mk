@@ -135,7 +135,11 @@ $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/views/sdm_tile.lef
 	@sed -n "1,/^Startpoint/p" $(TILE_BUILD)/final.rpt | head -n -1
 
 # one session a corner, from the extracted database
-$(TILE_BUILD)/views/sdm_tile_%.lib: $(TILE_BUILD)/final.odb $(TILE_BUILD)/views/sdm_tile.spef flow/sdm_tile/views.tcl
+$(TILE_BUILD)/views/sdm_tile_%.lib.hash: $(TILE_BUILD)/final.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/final.odb flow/sdm_tile/views.tcl constraints/sdm_tile.func.sdc $(TILE_LIBRARY),corner $* | $(TILE_TOOLS))
+
+.PRECIOUS: $(TILE_BUILD)/views/sdm_tile_%.lib.hash
+$(TILE_BUILD)/views/sdm_tile_%.lib: $(TILE_BUILD)/views/sdm_tile_%.lib.hash
 	CORNER=$(shell echo $* | tr a-z A-Z) openroad -threads 1 -no_init -exit flow/sdm_tile/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
 
@@ -145,7 +149,10 @@ STREAM_LEFS = $(call asap7_files,lef/asap7_tech_1x_201209.lef lef/asap7sc7p5t_28
 STREAM_GDS = $(call asap7_files,gds/asap7sc7p5t_28_L_220121a.gds gds/asap7sc7p5t_28_R_220121a.gds gds/asap7sc7p5t_28_SL_220121a.gds)
 asap7_files = $(addprefix $(FLOW_HOME)/platforms/asap7/,$(1))
 
-$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb flow/lib/stream.py
+$(TILE_BUILD)/gds.hash: $(TILE_BUILD)/final.odb FORCE
+	$(call tile_hash,$(TILE_BUILD)/final.def flow/lib/stream.py,$(STREAM_LEFS) $(STREAM_GDS) | $(TILE_TOOLS))
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.hash
 	$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def=$(TILE_BUILD)/final.def -rd top=sdm_tile \
 	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$@ > $(TILE_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
