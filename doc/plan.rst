@@ -455,7 +455,7 @@ Floorplan
     north +-----+-----------------------------+-----+
           |     |  tile 15                    |     |
           |     +-----------------------------+     |
-          |  W  |  channel, about 4 um        |  E  |
+          |  W  |  channel, 3.78 um           |  E  |
           |  e  |  ...                        |  a  |
     sym,  |  s  |  tile 1                     |  s  |  llr
     dec   |  t  +-----------------------------+  t  |
@@ -626,8 +626,11 @@ buffers. They count from the mean clock arrival at the tile's flops.
    * - ``ctl_*``, ``rst_n``, ``tile_id``
      - 500 ps
      -
-     - Control flop and about 900 um of repeated broadcast wire (about
-       270 ps at SS) with the tree's buffers. Leaves 413 ps to stage 3
+     - Control flop and the repeated broadcast wire with the tree's
+       buffers, planned as about 900 um and 270 ps at SS. As built the
+       broadcast climbs the 1,240 um column on M7 with the trunk's double
+       spacing and an SLVT BUFx12f every 170 um, 46 to 52 ps a stage
+       extracted (top, third pass). Leaves 413 ps to stage 3
    * - ``ps_in_*``, ``ld_in_*``
      - 250 ps
      -
