@@ -13,6 +13,7 @@ all: tile-place top-place
 -include flow/top.mk
 -include flow/signoff.mk
 -include flow/check/check.mk
+-include flow/handoff.mk
 -include tests/scan/scan.mk
 -include tests/xcheck/xcheck.mk
 
@@ -20,7 +21,9 @@ help:
 	@echo "make test       CI checks (lock, design, bench, mutants, tile placement, early, floorplan)"
 	@echo "make cases      stimulus and expected outputs from the reference model"
 	@echo "make tile-place tile through placement; make top-place likewise"
-	@echo "make signoff    every level from a clean checkout to GDS, then signoff and the own checks"
+	@echo "make signoff    every level from a clean checkout to GDS, then signoff, the own checks and the hand-off"
+	@echo "make handoff    views of both levels for the chip team from the signed-off databases, in build/handoff"
+	@echo "make handoff-doc  the generated tables of doc/integration.rst and doc/release.rst, from the same run"
 
 test:
 	bash .ci/run

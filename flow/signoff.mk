@@ -13,11 +13,11 @@ signoff-top: top-final top-gds
 # the project's own checks: scan shift, four-state reset, flat timing, clock tree, cells
 own-checks: scan-check xcheck checks
 
-# every level from a clean checkout to GDS, both signoff runs and the own checks;
+# every level from a clean checkout to GDS, both signoff runs, the own checks and the hand-off views;
 # each part runs even when an earlier one fails, and the target fails if any did
 signoff:
 	@status=0; \
-	for target in signoff-tile signoff-top own-checks; do \
+	for target in signoff-tile signoff-top own-checks handoff; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status

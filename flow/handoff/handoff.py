@@ -1,0 +1,1018 @@
+#!/usr/bin/env python3
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "check"))
+from judge import Report, fmt, number, read_table, session  # noqa: E402
+
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+SDC_TOLERANCE_PS = 0.05
+EDGE_TOLERANCE_UM = 0.001
+
+# pin plan of the specification: edge and layer of every signal pin, and the lane width of each lane bus
+TOP_PLAN = [
+    ("west", "M4", ("sym_valid", "sym_ovh", "sym_sof", "dec_valid", "sym_data[", "dec_data[")),
+    ("east", "M4", ("llr_valid", "llr_resp", "llr_data[")),
+    ("south", "M5", ("clk", "rst_n", "scan_en", "scan_in[", "scan_out[")),
+]
+TOP_LANES = {"sym_data": 32, "dec_data": 12, "llr_data": 72}
+TOP_LANE_ZERO = ("sym_valid", "sym_ovh", "sym_sof", "dec_valid", "llr_valid", "llr_resp")
+TILE_PLAN = [
+    ("west", "M4", ("sym_data[", "dec_data[", "clk", "rst_n", "scan_en", "tile_id[", "ctl_")),
+    ("east", "M4", ("llr_data[",)),
+    ("north", "M5", ("ps_in_", "ld_out_", "scan_out[")),
+    ("south", "M5", ("ps_out_", "ld_in_", "scan_in[")),
+]
+TILE_PARTNERS = [("ps_in_", "ps_out_"), ("ld_out_", "ld_in_"), ("scan_out", "scan_in")]
+TILE_COUNT = 16
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def lower(corner):
+    return corner.lower()
+
+
+# sdc-check: the standalone constraints time the tile exactly as the working ones do
+
+def sdc_check(args):
+    report = Report(args.report, "Standalone constraints against the working ones (standalone minus working, ps)")
+    report.add(f"{'session':<20}{'ports':>7}{'setup':>9}{'hold':>9}{'arrival':>9}")
+    for entry in args.dirs:
+        level, folder = entry.split("=", 1)
+        for mode in args.modes:
+            for corner in args.corners:
+                label = f"{level} {mode} {corner}"
+                working, standalone = f"{folder}/{mode}_{corner}", f"{folder}/{mode}_{corner}_standalone"
+                ready = session(report, working, ".ports", ".reference")
+                ready = session(report, standalone, ".ports") and ready
+                if not ready:
+                    report.add(f"{label:<20}{'no result':>7}")
+                    continue
+                first = {row["port"]: row for row in read_table(f"{working}.ports")}
+                second = {row["port"]: row for row in read_table(f"{standalone}.ports")}
+                if set(first) != set(second) or not first:
+                    report.fail(f"{label}: the sessions list {len(first)} and {len(second)} ports")
+                    continue
+                worst = {"setup": 0.0, "hold": 0.0, "arrival": 0.0}
+                timed = 0
+                over = []
+                alone = []
+                for port in sorted(first):
+                    for column, key in (("setup", "setup"), ("hold", "hold"), ("arrival_max", "arrival"),
+                                        ("arrival_min", "arrival")):
+                        a, b = number(first[port][column]), number(second[port][column])
+                        if (a is None) != (b is None):
+                            alone.append(f"{port} {column}")
+                            continue
+                        if a is None:
+                            continue
+                        timed += 1
+                        difference = b - a
+                        if abs(difference) > abs(worst[key]):
+                            worst[key] = difference
+                        if abs(difference) > SDC_TOLERANCE_PS:
+                            over.append((abs(difference), f"{port} {column} {a:.2f} with the working and {b:.2f} with"
+                                                          f" the standalone constraints"))
+                if over:
+                    report.fail(f"{label}: {len(over)} values differ by more than {SDC_TOLERANCE_PS} ps, the worst"
+                                f" {max(over)[1]}")
+                if alone:
+                    report.fail(f"{label}: {len(alone)} values are timed in only one session, the first {alone[0]}")
+                if not timed:
+                    report.fail(f"{label}: no port was timed")
+                report.add(f"{label:<20}{len(first):>7}{worst['setup']:>+9.2f}{worst['hold']:>+9.2f}{worst['arrival']:>+9.2f}")
+    report.add("")
+    report.add(f"Limit: {SDC_TOLERANCE_PS} ps on every port's setup and hold slack and arrival, which the tables give to 0.01 ps.")
+    return report.finish()
+
+
+# model-check: the block's Liberty against flat timing at its ports
+
+PORT_GROUPS = [
+    ("sym_data", ("sym_data",)),
+    ("sym_valid, ovh, sof", ("sym_valid", "sym_ovh", "sym_sof")),
+    ("dec_data", ("dec_data",)),
+    ("dec_valid", ("dec_valid",)),
+    ("llr_data", ("llr_data",)),
+    ("llr_valid, resp", ("llr_valid", "llr_resp")),
+    ("rst_n", ("rst_n",)),
+    ("scan_en", ("scan_en",)),
+    ("scan_in", ("scan_in",)),
+    ("scan_out", ("scan_out",)),
+]
+
+
+def port_group(port):
+    for name, prefixes in PORT_GROUPS:
+        if port.startswith(prefixes):
+            return name
+    return "other"
+
+
+INTERFACE_TOLERANCE_PS = 0.5
+INTERFACE_PINS = re.compile(r"g_tile\[(\d+)\]\.u_tile/(sym_data|dec_data|llr_data|scan_out)\[\d+\]$")
+
+
+def interface_check(report, label, stem, check_stem):
+    """The interface netlists against the own checks' full flat session at the tile pins that the
+    block's ports reach, and at the mean clock arrival; the largest difference, or None."""
+    if not session(report, check_stem, ".pins", ".summary"):
+        report.fail(f"{label}: the own checks' flat session is needed to judge the interface netlists (make checks)")
+        return None
+    ours = {row["pin"]: row for row in read_table(f"{stem}.pins")}
+    full = {row["pin"]: row for row in read_table(f"{check_stem}.pins")}
+    worst = 0.0
+    compared = 0
+    for pin, row in full.items():
+        match = INTERFACE_PINS.match(pin)
+        if not match or (match.group(2) == "scan_out" and match.group(1) != "15"):
+            continue
+        if pin not in ours:
+            report.fail(f"{label}: {pin} is missing from the interface session")
+            continue
+        for column in ("setup", "hold", "arrival_max", "arrival_min"):
+            a, b = number(ours[pin][column]), number(row[column])
+            if (a is None) != (b is None):
+                report.fail(f"{label}: {pin} {column} is timed in only one of the flat sessions")
+            elif a is not None:
+                compared += 1
+                worst = max(worst, abs(a - b))
+    means = [number(dict(line.split("\t") for line in Path(f"{path}.summary").read_text().splitlines())["mean_arrival"])
+             for path in (stem, check_stem)]
+    worst = max(worst, abs(means[0] - means[1]))
+    if not compared:
+        report.fail(f"{label}: no tile pin compared with the own checks' flat session")
+    if worst > INTERFACE_TOLERANCE_PS:
+        report.fail(f"{label}: the interface netlists differ from the full flat session by {worst:.2f} ps")
+    return worst
+
+
+def model_check(args):
+    report = Report(args.report, "Block view against flat timing at the block's ports (view minus flat, ps)")
+    figures = {}
+    for mode in args.modes:
+        for corner in args.corners:
+            label = f"{mode} {corner}"
+            flat_stem, model_stem = f"{args.flat_dir}/{mode}_{corner}", f"{args.model_dir}/{mode}_{corner}"
+            ready = session(report, flat_stem, ".ports", ".pins", ".summary")
+            ready = session(report, model_stem, ".ports") and ready
+            if not ready:
+                report.add(f"{label}: no result")
+                continue
+            summary = dict(line.split("\t") for line in Path(f"{flat_stem}.summary").read_text().splitlines())
+            if summary["unannotated_drivers"] != "0" or summary["partially_annotated_drivers"] != "0":
+                report.fail(f"{label}: {summary['unannotated_drivers']} drivers without parasitics and"
+                            f" {summary['partially_annotated_drivers']} partly without in the flat session")
+            exact = interface_check(report, label, flat_stem, f"{args.check_dir}/{mode}_{corner}")
+            flat = {row["port"]: row for row in read_table(f"{flat_stem}.ports")}
+            model = {row["port"]: row for row in read_table(f"{model_stem}.ports")}
+            alone = sorted(set(flat) ^ set(model))
+            if alone:
+                report.fail(f"{label}: {len(alone)} port(s) in only one session, the first {alone[0]}")
+            groups = {}
+            arrival = None
+            for port in sorted(set(flat) & set(model)):
+                group = groups.setdefault(port_group(port), {"ports": 0, "setup": None, "hold": None, "over": set(),
+                                                             "flat_setup": None, "flat_hold": None, "one-sided": 0})
+                group["ports"] += 1
+                for check in ("setup", "hold"):
+                    flat_slack, model_slack = number(flat[port][check]), number(model[port][check])
+                    if (flat_slack is None) != (model_slack is None):
+                        group["one-sided"] += 1
+                        continue
+                    if flat_slack is None:
+                        continue
+                    difference = model_slack - flat_slack
+                    if group[check] is None or abs(difference) > abs(group[check][0]):
+                        group[check] = (difference, port)
+                    if group[f"flat_{check}"] is None or flat_slack < group[f"flat_{check}"]:
+                        group[f"flat_{check}"] = flat_slack
+                    if abs(difference) > args.agreement:
+                        group["over"].add(port)
+                if flat[port]["direction"] == "input":
+                    for column in ("arrival_max", "arrival_min"):
+                        a, b = number(flat[port][column]), number(model[port][column])
+                        if a is not None and b is not None and (arrival is None or abs(b - a) > abs(arrival[0])):
+                            arrival = (b - a, port)
+            if not any(group["setup"] or group["hold"] for group in groups.values()):
+                report.fail(f"{label}: no port was timed in both sessions")
+            report.add(f"{label}: mean clock arrival {summary['mean_arrival']} flat; input arrivals differ by at most"
+                       f" {fmt(arrival[0] if arrival else None, 2)}; interface netlists within {fmt(exact, 2)} of the full"
+                       f" flat session")
+            report.add(f"  {'ports':<20}{'count':>6}{'flat setup':>12}{'flat hold':>11}{'setup':>9}{'hold':>9}"
+                       f"{'over':>6}{'alone':>7}   worst port")
+            for name, _ in PORT_GROUPS + [("other", ())]:
+                if name not in groups:
+                    continue
+                group = groups[name]
+                candidates = [entry for entry in (group["setup"], group["hold"]) if entry]
+                worst = max(candidates, key=lambda entry: abs(entry[0])) if candidates else None
+                differences = [f"{group[check][0]:+.1f}" if group[check] else "-" for check in ("setup", "hold")]
+                report.add(f"  {name:<20}{group['ports']:>6}{fmt(group['flat_setup']):>12}{fmt(group['flat_hold']):>11}"
+                           f"{differences[0]:>9}{differences[1]:>9}{len(group['over']):>6}{group['one-sided']:>7}"
+                           f"   {worst[1] if worst else '-'}")
+                figures[f"{mode} {corner} {name}"] = {
+                    "setup": group["setup"][0] if group["setup"] else None,
+                    "hold": group["hold"][0] if group["hold"] else None,
+                    "over": len(group["over"]), "ports": group["ports"], "one-sided": group["one-sided"],
+                    "flat_setup": group["flat_setup"], "flat_hold": group["flat_hold"]}
+            figures[f"{mode} {corner}"] = {"mean": number(summary["mean_arrival"]), "interface": exact,
+                                           "arrival": arrival[0] if arrival else None}
+            report.add("")
+    report.add("Each port's worst setup and hold slack, flat (the top's netlist and SPEF with each tile's interface netlist")
+    report.add("and SPEF, the working constraints) and with the block's view in a host design (the standalone")
+    report.add("constraints of the same mode and corner). The interface netlist keeps the tile's clock network to every")
+    report.add("flop and the paths between its symbol, decision, llr and scan outputs and their registers; it is held to")
+    report.add(f"the own checks' full flat session within {INTERFACE_TOLERANCE_PS} ps at those tile pins and at the mean"
+               " clock arrival.")
+    report.add(f"'over' counts ports whose slack differs by more than {args.agreement:.0f} ps, and 'alone' the checks that")
+    report.add("only one session times (the view keeps the scan arcs in both modes). Both are stated, not judged.")
+    report.add("Input arrivals differ only through the driver's load, so they check the standalone constraints' delays.")
+    if args.figures:
+        Path(args.figures).write_text(json.dumps(figures, indent=1) + "\n")
+    return report.finish()
+
+
+# pins: the abstracts against the pin plan, and the integration notes' pin tables
+
+def read_lef(path):
+    macro = {"pins": {}, "obstructions": set(), "size": None}
+    pin = None
+    obstruction = False
+    layer = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = {"direction": None, "use": None, "shapes": []}
+            macro["pins"][words[1]] = pin
+        elif words[0] == "OBS":
+            obstruction = True
+        elif words[0] == "END" and len(words) == 1 and obstruction:
+            obstruction = False
+        elif words[0] == "END" and pin is not None and len(words) == 2 and words[1] in macro["pins"]:
+            pin = None
+        elif words[0] == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1]
+        elif words[0] == "USE" and pin is not None:
+            pin["use"] = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+            if obstruction:
+                macro["obstructions"].add(layer)
+        elif words[0] == "RECT" and pin is not None:
+            pin["shapes"].append((layer, *map(float, words[1:5])))
+    if macro["size"] is None or not macro["pins"]:
+        raise ValueError(f"{path}: no macro size or no pins")
+    return macro
+
+
+def edge_of(shape, size):
+    _, x0, y0, x1, y1 = shape
+    width, height = size
+    edges = []
+    if x0 <= EDGE_TOLERANCE_UM:
+        edges.append("west")
+    if x1 >= width - EDGE_TOLERANCE_UM:
+        edges.append("east")
+    if y0 <= EDGE_TOLERANCE_UM:
+        edges.append("south")
+    if y1 >= height - EDGE_TOLERANCE_UM:
+        edges.append("north")
+    return edges
+
+
+def signal_pins(macro, report, level, plan):
+    """Edge, layer and centre of every signal pin, each checked against the plan."""
+    placed = {}
+    for name, pin in sorted(macro["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        rule = next(((edge, layer) for edge, layer, prefixes in plan if name.startswith(prefixes) or name in prefixes), None)
+        if rule is None:
+            report.fail(f"{level}: {name} is not in the pin plan")
+            continue
+        if len(pin["shapes"]) != 1:
+            report.fail(f"{level}: {name} has {len(pin['shapes'])} shapes")
+            continue
+        shape = pin["shapes"][0]
+        edges = edge_of(shape, macro["size"])
+        if edges != [rule[0]] or shape[0] != rule[1]:
+            report.fail(f"{level}: {name} is on {'/'.join(edges) or 'no edge'} {shape[0]}, planned {rule[0]} {rule[1]}")
+        placed[name] = (edges[0] if edges else "-", shape[0], (shape[1] + shape[3]) / 2, (shape[2] + shape[4]) / 2,
+                        shape[3] - shape[1] if rule[0] in ("north", "south") else shape[4] - shape[2])
+    return placed
+
+
+def supply_pins(macro, report, level, layer):
+    found = {}
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        pin = macro["pins"].get(name)
+        if pin is None or pin["use"] != use:
+            report.fail(f"{level}: no {use.lower()} pin {name}")
+            continue
+        layers = {shape[0] for shape in pin["shapes"]}
+        if layers != {layer}:
+            report.fail(f"{level}: {name} is on {', '.join(sorted(layers))}, planned {layer}")
+        xs = sorted((shape[1] + shape[3]) / 2 for shape in pin["shapes"])
+        widths = {round(shape[3] - shape[1], 3) for shape in pin["shapes"]}
+        found[name] = {"count": len(xs), "first": xs[0], "widths": sorted(widths),
+                       "pitch": min((b - a for a, b in zip(xs, xs[1:])), default=0.0),
+                       "span": (min(s[2] for s in pin["shapes"]), max(s[4] for s in pin["shapes"]))}
+    return found
+
+
+def read_tile_places(path):
+    """Origins of the tile instances in the top's DEF, in um."""
+    places = {}
+    units = None
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        match = re.match(r"\s*- g_tile\\\[(\d+)\\\]\.u_tile sdm_tile \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\S+) ;", line)
+        if match:
+            places[int(match.group(1))] = (int(match.group(2)) / units, int(match.group(3)) / units, match.group(4))
+        if line.startswith("END COMPONENTS"):
+            break
+    return places
+
+
+def bus_bits(placed, bus):
+    bits = {}
+    for name, place in placed.items():
+        match = re.fullmatch(rf"{re.escape(bus)}\[(\d+)\]", name)
+        if match:
+            bits[int(match.group(1))] = place
+    return bits
+
+
+def span(values):
+    return f"{min(values):.3f} to {max(values):.3f}" if len(values) > 1 else f"{values[0]:.3f}"
+
+
+def rst_table(header, rows, widths):
+    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return "\n".join(lines)
+
+
+def pins(args):
+    report = Report(args.report, "Abstracts against the pin plan")
+    top, tile = read_lef(args.top_lef), read_lef(args.tile_lef)
+    places = read_tile_places(args.top_def)
+    tables = {}
+
+    # tiles in one column, lane k in tile k from the south
+    if sorted(places) != list(range(TILE_COUNT)):
+        report.fail(f"top DEF: tiles {sorted(places)}, expected 0 to {TILE_COUNT - 1}")
+        return report.finish()
+    tile_width, tile_height = tile["size"]
+    xs = {x for x, _, _ in places.values()}
+    orientations = {orientation for _, _, orientation in places.values()}
+    ys = [places[k][1] for k in range(TILE_COUNT)]
+    pitches = {round(b - a, 3) for a, b in zip(ys, ys[1:])}
+    if len(xs) != 1 or orientations != {"N"} or len(pitches) != 1:
+        report.fail(f"tiles: x {sorted(xs)}, orientations {sorted(orientations)}, pitches {sorted(pitches)}")
+        return report.finish()
+    pitch = pitches.pop()
+    channel = pitch - tile_height
+    report.add(f"tiles: {TILE_COUNT} in one column at x {xs.pop():.3f} um, unflipped, from y {ys[0]:.3f} um at a pitch of"
+               f" {pitch:.3f} um; tile {tile_width:.3f} x {tile_height:.3f} um, channel {channel:.3f} um")
+    tables["stacking"] = (f"The tiles stand unflipped in one column, tile k at ({places[0][0]:.3f}, {ys[0]:.3f} + k x {pitch:.2f}) um"
+                          f" from the block's south-west corner. Each tile is {tile_width:.2f} x {tile_height:.2f} um, so"
+                          f" the channels between them are {channel:.2f} um high.")
+
+    # top: edges, layers, lanes beside their tiles at the same offset in every lane
+    placed = signal_pins(top, report, "top", TOP_PLAN)
+    report.add(f"top: {len(placed)} signal pins, {top['size'][0]:.3f} x {top['size'][1]:.3f} um")
+    rows = []
+    south = sorted((place[2], name) for name, place in placed.items() if place[0] == "south")
+    for label, names in (("``clk``, ``rst_n``, ``scan_en``", ("clk", "rst_n", "scan_en")),
+                         ("``scan_out[7:0]``", tuple(f"scan_out[{k}]" for k in range(8))),
+                         ("``scan_in[7:0]``", tuple(f"scan_in[{k}]" for k in range(8)))):
+        values = [placed[name][2] for name in names if name in placed]
+        if len(values) != len(names):
+            report.fail(f"top: missing one of {', '.join(names)}")
+            continue
+        text = ", ".join(f"{value:.3f}" for value in values) if len(values) <= 3 else f"{span(values)}, in order"
+        rows.append([label, "south", "M5", f"x {text}"])
+    if [name for _, name in south][:5] == [f"scan_out[{k}]" for k in range(4)] + ["clk"]:
+        report.add("top: south pins west to east: " + ", ".join(name for _, name in south))
+    for name in TOP_LANE_ZERO:
+        if name not in placed:
+            report.fail(f"top: no pin {name}")
+            continue
+        y = placed[name][3]
+        if not ys[0] <= y <= ys[0] + tile_height:
+            report.fail(f"top: {name} at y {y:.3f} is not beside tile 0 ({ys[0]:.3f} to {ys[0] + tile_height:.3f})")
+    for edge, names in (("west", ("sym_valid", "sym_ovh", "sym_sof", "dec_valid")), ("east", ("llr_valid", "llr_resp"))):
+        present = [name for name in names if name in placed]
+        rows.append([", ".join(f"``{name}``" for name in present), edge, "M4",
+                     "y " + ", ".join(f"{placed[name][3]:.3f}" for name in present)])
+    for bus, width in TOP_LANES.items():
+        bits = bus_bits(placed, bus)
+        if sorted(bits) != list(range(TILE_COUNT * width)):
+            report.fail(f"top: {bus} has {len(bits)} bits, expected {TILE_COUNT * width}")
+            continue
+        offsets = {}
+        for bit, place in bits.items():
+            lane, member = divmod(bit, width)
+            offset = place[3] - ys[lane]
+            if not 0 <= offset <= tile_height:
+                report.fail(f"top: {bus}[{bit}] at y {place[3]:.3f} is not beside tile {lane}")
+            offsets.setdefault(member, set()).add(round(offset, 3))
+        moved = [member for member, values in offsets.items() if len(values) != 1]
+        if moved:
+            report.fail(f"top: {bus} bit {moved[0]} of a lane sits at {len(offsets[moved[0]])} different offsets")
+        lane_zero = [bits[bit][3] for bit in range(width)]
+        rows.append([f"``{bus}[{width}k+{width - 1}:{width}k]``", bits[0][0], bits[0][1],
+                     f"y {span(lane_zero)} in lane 0, plus k x {pitch:.2f}"])
+    supplies = supply_pins(top, report, "top", "M7")
+    for name, supply in supplies.items():
+        rows.append([f"``{name}``", "top face", "M7",
+                     f"{supply['count']} straps {'/'.join(f'{w:.3f}' for w in supply['widths'])} um wide, x from"
+                     f" {supply['first']:.3f}, y {supply['span'][0]:.3f} to {supply['span'][1]:.3f}"])
+    missing = [f"M{k}" for k in range(1, 8) if f"M{k}" not in top["obstructions"]]
+    if missing:
+        report.fail(f"top: no obstruction on {', '.join(missing)}")
+    report.add(f"top: obstructions on {', '.join(sorted(layer for layer in top['obstructions'] if layer.startswith('M')))}")
+    tables["block-pins"] = rst_table(["Pins", "Edge", "Layer", "Centre (um from the south-west corner)"], rows, [30, 10, 8, 52])
+
+    # tile: edges and layers, and each chain pin on the north edge with its partner on the south edge
+    placed = signal_pins(tile, report, "tile", TILE_PLAN)
+    report.add(f"tile: {len(placed)} signal pins, {tile_width:.3f} x {tile_height:.3f} um")
+    rows = []
+    for north, south in TILE_PARTNERS:
+        buses = sorted({re.sub(r"\[\d+\]$", "", name) for name in placed if name.startswith(north)})
+        for bus in buses:
+            partner = south + bus[len(north):]
+            first, second = bus_bits(placed, bus), bus_bits(placed, partner)
+            if not first and bus in placed:
+                first, second = {0: placed[bus]}, ({0: placed[partner]} if partner in placed else {})
+            if sorted(first) != sorted(second):
+                report.fail(f"tile: {bus} and {partner} have {len(first)} and {len(second)} bits")
+                continue
+            for bit in first:
+                a, b = first[bit], second[bit]
+                if abs(a[2] - b[2]) > EDGE_TOLERANCE_UM or a[1] != b[1] or abs(a[4] - b[4]) > EDGE_TOLERANCE_UM:
+                    report.fail(f"tile: {bus}[{bit}] at x {a[2]:.3f} on {a[1]} and {partner}[{bit}] at x {b[2]:.3f} on {b[1]}")
+            xs = [first[bit][2] for bit in sorted(first)]
+            bits = f"[{max(first)}:0]" if len(first) > 1 else ""
+            rows.append([f"``{bus}{bits}``", f"``{partner}{bits}``", first[min(first)][1], f"{span(xs)}"])
+    supplies = supply_pins(tile, report, "tile", "M5")
+    tables["tile-chain-pins"] = rst_table(["North edge", "South edge", "Layer", "Centre x (um from the west edge)"],
+                                          rows, [32, 32, 8, 28])
+    west = sorted((place[3], name) for name, place in placed.items() if place[0] == "west" and not name.startswith(("sym_", "dec_")))
+    report.add("tile: west control pins, south to north: " + ", ".join(f"{name} {y:.3f}" for y, name in west))
+    tile_supply = supplies.get("VDD")
+    if tile_supply:
+        report.add(f"tile: VDD {tile_supply['count']} M5 straps at a pitch of {tile_supply['pitch']:.2f} um")
+
+    if args.tables:
+        Path(args.tables).write_text(json.dumps(tables, indent=1) + "\n")
+    return report.finish()
+
+
+# interface: the tile's netlist and SPEF cut down to its clock network and the paths to and from
+# the ports that reach the block's ports, so that flat timing of those ports fits in a few GB
+
+def plain(name):
+    return name.strip().replace("\\", "")
+
+
+def interface(args):
+    keep = {plain(line) for line in Path(args.nets).read_text().splitlines() if line.strip()}
+    if not keep:
+        print(f"interface: {args.nets} lists no net")
+        return 1
+
+    def connection(match):
+        return match.group(0) if plain(match.group(2)) in keep else f".{match.group(1)}()"
+
+    text = Path(args.netlist).read_text()
+    body = text.find(";")
+    if not text.startswith("module ") or body < 0:
+        print(f"interface: {args.netlist} does not start with a module")
+        return 1
+    cut, count = re.subn(r"\.(\w+)\(([^()]*)\)", connection, text[body:])
+    Path(args.out_netlist).write_text(text[:body] + cut)
+    kept = sum(1 for match in re.finditer(r"\.(\w+)\(([^()]*)\)", cut) if match.group(2).strip())
+
+    for source, target in zip(args.spef, args.out_spef):
+        names = {}
+        found = set()
+        lines = []
+        header = True
+        block = None
+        for line in open(source):
+            if line.startswith("*D_NET"):
+                header = False
+                index = line.split()[1]
+                name = plain(names.get(index, index))
+                block = [line] if name in keep else None
+                part = "*D_NET"
+                own = set()
+                found.update([name] if block else [])
+            elif header:
+                lines.append(line)
+                if re.match(r"\*\d+ \S+$", line.strip()):
+                    index, name = line.split()
+                    names[index] = name
+            elif block is not None:
+                # couplings become ground capacitance, as the timer reads them anyway, since the
+                # net on the other side may be left out
+                fields = line.split()
+                if line.startswith("*"):
+                    part = fields[0]
+                    if part in ("*I", "*P"):
+                        own.add(fields[1])
+                elif part == "*CAP" and len(fields) == 4:
+                    node = next((node for node in fields[1:3] if node in own or node.startswith(f"{index}:")), None)
+                    if node is None:
+                        print(f"interface: {source}: neither node of the coupling '{line.strip()}' is on its net")
+                        return 1
+                    line = f"{fields[0]} {node} {fields[3]}\n"
+                block.append(line)
+                if line.startswith("*END"):
+                    lines.extend(block + ["\n"])
+                    block = None
+        missing = keep - found
+        if missing:
+            print(f"interface: {source} has no parasitics for {len(missing)} of the nets, the first {sorted(missing)[0]}")
+            return 1
+        Path(target).write_text("".join(lines))
+    print(f"interface: {len(keep)} nets kept, {kept} of {count} pin connections, in {args.out_netlist} and {len(args.spef)} SPEF")
+    return 0
+
+
+# manifest: every delivered file, the database that it came from, its corner and the commit
+
+CONSTRAINTS_NOTE = """\
+Every SDC stands alone. It is the working constraints of its level and mode (constraints/LEVEL.MODE.sdc)
+with every variable and expression resolved: clock, uncertainty, transition, derates, drivers and loads
+are numbers. The working constraints count each port budget from the mean clock arrival at the flops
+through the signoff command's procedures, which refer the delay to the register nearest that mean. Here
+each -max delay is the budget plus that register's late clock arrival, and each -min delay the budget
+plus its early arrival, at the file's corner, so the delays count from the clock port and the files
+need neither the procedures nor a built tree. For the tile they are measured on its own extracted
+database, and timing the tile with each standalone file gives the same port slacks as the working file
+(sdc-check, within 0.05 ps). For the block they are measured flat, with both netlists and their SPEF,
+so the mean counts every flop, the tiles' included; signoff times the block with the tiles as views and
+takes the mean over the top's own registers alone. Times are in ps and capacitance in fF. The mean, the
+early and late arrival at the reference register, in ps:"""
+
+
+def manifest(args):
+    handoff, work = Path(args.handoff), Path(args.work)
+    tile, top = Path(args.tile_build), Path(args.top_build)
+    tile_signoff, top_signoff = Path(args.tile_signoff), Path(args.top_signoff)
+    entries = [
+        ("sdm_tile/sdm_tile.lef", "-", [tile / "final.odb"], tile / "views/sdm_tile.lef",
+         "write_abstract_lef in the tile's final stage (flow/sdm_tile/final.tcl)"),
+        ("sdm_tile/sdm_tile.gds", "-", [tile / "final.def"], tile / "views/sdm_tile.gds",
+         "the final DEF streamed with the kit's cell layouts (flow/lib/stream.py)"),
+        ("sdm_tile/sdm_tile.v", "-", [tile / "final.odb"], tile / "views/sdm_tile.v",
+         "write_verilog in the tile's final stage, taps, fill and decaps left out"),
+    ]
+    for corner in CORNERS:
+        entries.append((f"sdm_tile/sdm_tile_{lower(corner)}.lib", corner, [tile / "final.odb", tile / "views/sdm_tile.spef"],
+                        tile / f"views/sdm_tile_{lower(corner)}.lib",
+                        "write_timing_model on the routed, extracted tile, one session a corner (flow/sdm_tile/views.tcl)"))
+        entries.append((f"sdm_tile/sdm_tile_{lower(corner)}.spef", corner, [tile / "final.odb"],
+                        tile_signoff / f"parasitics/{corner}.spef", "extracted by the tile's signoff run"))
+    for mode in MODES:
+        for corner in CORNERS:
+            entries.append((f"sdm_tile/sdm_tile.{mode}.{lower(corner)}.sdc", corner,
+                            [Path(f"constraints/sdm_tile.{mode}.sdc"), tile / "final.odb",
+                             handoff / f"sdm_tile/sdm_tile_{lower(corner)}.spef"], None,
+                            "standalone constraints (flow/handoff/sdc.tcl), see Constraints"))
+    entries += [
+        ("sinopia_sdm/sinopia_sdm.lef", "-", [top / "final.odb"], None,
+         "write_abstract_lef on the routed top (flow/handoff/abstract.tcl)"),
+        ("sinopia_sdm/sinopia_sdm.gds", "-", [top / "final.def", tile / "views/sdm_tile.gds"], top / "final.gds",
+         "the final DEF streamed with the kit's cells and the tile's GDS (flow/lib/stream.py); the SRAM cells are empty"),
+        ("sinopia_sdm/sinopia_sdm.v", "-", [top / "final.odb"], top / "final.v",
+         "write_verilog in the top's final stage, taps, fill and decaps left out; the tiles are instances of sdm_tile"),
+    ]
+    for corner in CORNERS:
+        entries.append((f"sinopia_sdm/sinopia_sdm_{lower(corner)}.spef", corner, [top / "final.odb"],
+                        top_signoff / f"parasitics/{corner}.spef", "extracted by the top's signoff run, the tiles as macros"))
+        entries.append((f"sinopia_sdm/sinopia_sdm_{lower(corner)}.lib", corner,
+                        [top / "final.odb", handoff / f"sinopia_sdm/sinopia_sdm_{lower(corner)}.spef",
+                         handoff / f"sdm_tile/sdm_tile_{lower(corner)}.lib"], None,
+                        "write_timing_model on the routed top with the tile's views, one session a corner, by"
+                        " flow/sdm_tile/views.tcl with flow/handoff/model_setup.tcl"))
+    for mode in MODES:
+        for corner in CORNERS:
+            entries.append((f"sinopia_sdm/sinopia_sdm.{mode}.{lower(corner)}.sdc", corner,
+                            [Path(f"constraints/sinopia_sdm.{mode}.sdc"), top / "final.v",
+                             handoff / f"sinopia_sdm/sinopia_sdm_{lower(corner)}.spef", tile / "views/sdm_tile.v",
+                             handoff / f"sdm_tile/sdm_tile_{lower(corner)}.spef"], None,
+                            "standalone constraints (flow/handoff/sdc.tcl), see Constraints"))
+    entries.append(("sinopia_sdm/sinopia_sdm.model-check.rpt", "SS TT FF",
+                    [handoff / f"sinopia_sdm/sinopia_sdm_{lower(corner)}.lib" for corner in CORNERS], None,
+                    "the block's views against flat timing at its ports (flow/handoff/handoff.py model-check)"))
+
+    problems = []
+    hashes = {}
+
+    def digest(path):
+        if path not in hashes:
+            if not path.is_file():
+                problems.append(f"{path} is missing")
+                hashes[path] = None
+            else:
+                hashes[path] = sha256(path)
+        return hashes[path]
+
+    lines = ["Sinopia-SDM hand-off", "",
+             f"Written by flow/handoff/handoff.py at commit {args.commit}. Each file is listed with its sha256, its"
+             " corner, the databases and files that it was made from with theirs, and how it was made.", ""]
+    listed = set()
+    for name, corner, sources, copy, how in entries:
+        path = handoff / name
+        listed.add(path)
+        lines.append(name)
+        lines.append(f"  sha256    {digest(path)}")
+        lines.append(f"  corner    {corner}")
+        for source in sources:
+            lines.append(f"  source    {source}  {digest(source)}")
+        if copy is not None:
+            if digest(copy) != digest(path):
+                problems.append(f"{path} differs from {copy}")
+            lines.append(f"  copy of   {copy}")
+        lines.append(f"  made by   {how}")
+        lines.append("")
+    strays = sorted(str(path) for path in handoff.rglob("*") if path.is_file() and path not in listed and path.name != "MANIFEST")
+    if strays:
+        problems.append(f"files not in the manifest: {', '.join(strays)}")
+
+    lines += ["Signoff", ""]
+    for level, run in (("sdm_tile", Path(args.tile_signoff)), ("sinopia_sdm", Path(args.top_signoff))):
+        path = run / "report.json"
+        try:
+            judged = json.loads(path.read_text())
+        except (OSError, ValueError) as error:
+            problems.append(f"{path}: {error}")
+            continue
+        stale = [name for name, value in judged.get("inputs", {}).items()
+                 if name.startswith("build/") and Path(name).is_file() and digest(Path(name)) != value]
+        if stale:
+            problems.append(f"{path} judged other files than these: {', '.join(stale)}")
+        lines.append(f"  {level:<13}{judged.get('verdict', 'no verdict')} in {path}, on the databases and views listed above")
+    lines += ["", "Constraints", "", *CONSTRAINTS_NOTE.splitlines(), ""]
+    lines.append(f"{'level':<13}{'mode':<7}{'corner':<8}{'mean':>9}{'early':>9}{'late':>9}   reference register")
+    for level, folder in (("sdm_tile", work / "tile"), ("sinopia_sdm", work / "flat")):
+        for mode in MODES:
+            for corner in CORNERS:
+                reference = folder / f"{mode}_{corner}.reference"
+                if not reference.is_file():
+                    problems.append(f"{reference} is missing")
+                    continue
+                fields = reference.read_text().strip().split("\t")
+                if len(fields) != 5:
+                    problems.append(f"{reference} is not one line of five fields")
+                    continue
+                register, mean, early, late, _ = fields
+                lines.append(f"{level:<13}{mode:<7}{corner:<8}{mean:>9}{early:>9}{late:>9}   {register}")
+
+    if problems:
+        print("\n".join(f"manifest: {problem}" for problem in problems))
+        return 1
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"manifest: {len(entries)} files, {args.out}")
+    return 0
+
+
+# doc: the generated tables of the integration and release notes, from the reports of one run
+
+def read_manifest(path):
+    files, sources, verdicts, commit = {}, {}, {}, None
+    current = None
+    for line in Path(path).read_text().splitlines():
+        match = re.search(r"at commit (\w+)", line)
+        if match and commit is None:
+            commit = match.group(1)
+        if re.match(r"^(sdm_tile|sinopia_sdm)/\S+$", line):
+            current = line
+            files[current] = {"sources": []}
+        elif current and line.startswith("  source "):
+            path_, digest = line.split()[1:3]
+            files[current]["sources"].append(path_)
+            sources[path_] = digest
+        elif current and line.startswith("  corner "):
+            files[current]["corner"] = line.split(None, 1)[1]
+        elif re.match(r"^  (sdm_tile|sinopia_sdm) +\S+ in ", line):
+            level, verdict = line.split()[:2]
+            verdicts[level] = verdict
+        elif not line.strip():
+            current = None
+    if commit is None or not files:
+        raise ValueError(f"{path}: no commit or no files")
+    return files, sources, verdicts, commit
+
+
+def short(digest):
+    return digest[:12]
+
+
+def ir_drops(report):
+    drops = {}
+    for item in report["checks"]["ir"]["items"]:
+        match = re.match(r"drop/(\w+)$", item["name"])
+        value = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+)", item["text"])
+        if match and value:
+            drops[match.group(1)] = (float(value.group(1)), float(value.group(2)), float(value.group(3)), value.group(4))
+    if set(drops) != {"VDD", "VSS"}:
+        raise ValueError("no IR drop of VDD and VSS in the signoff report")
+    return drops
+
+
+def clock_figures(path):
+    """Per corner of the flat design: groups of flops, insertion, skew, tile pins, offsets; and the tile alone."""
+    figures = {}
+    corner = None
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^(Flat design|Tile alone), func, (\w+)$", line)
+        if match:
+            corner = (match.group(1), match.group(2))
+            figures[corner] = {"tiles": {}}
+            continue
+        if corner is None:
+            continue
+        entry = figures[corner]
+        match = re.match(r"^  (tile flops|control and top flops|all flops)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)$", line)
+        if match:
+            entry[match.group(1)] = tuple(float(value) for value in match.groups()[1:])
+        match = re.match(r"^  insertion ([\d.]+) \(limit \d+\), skew ([\d.]+) \(limit \d+\)", line)
+        if match:
+            entry["insertion"], entry["skew"] = float(match.group(1)), float(match.group(2))
+        match = re.match(r"^  (\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([-+\d.]+)$", line)
+        if match:
+            entry["tiles"][int(match.group(1))] = tuple(float(value) for value in match.groups()[1:])
+        match = re.match(r"^  SRAM \S+: ([\d.]+), ", line)
+        if match:
+            entry.setdefault("sram", []).append(float(match.group(1)))
+        match = re.match(r"^  \d+ flops, clk pin ([\d.]+), insertion ([\d.]+) \(limit 350\), skew ([\d.]+)", line)
+        if match:
+            entry["alone"] = tuple(float(value) for value in match.groups())
+    for key in (("Flat design", "SS"), ("Flat design", "FF")):
+        entry = figures.get(key, {})
+        if not all(name in entry for name in ("tile flops", "control and top flops", "all flops", "insertion", "skew")) \
+                or len(entry["tiles"]) != TILE_COUNT:
+            raise ValueError(f"{path}: no complete {key[0].lower()} section at {key[1]}")
+    return figures
+
+
+def scan_figures(path):
+    levels = {}
+    level = None
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^(sdm_tile|sinopia_sdm): (\d+) chains, (\d+) scan flops$", line)
+        if match:
+            level = match.group(1)
+            levels[level] = {"chains": int(match.group(2)), "flops": int(match.group(3)), "rows": []}
+            continue
+        match = re.match(r"^\s+(\d+)\s+(\d+)\s+(\d+)\s+(true|inverted)\s+(\d+)\s+(true|inverted)\s+(pass|fail)$", line)
+        if match and level:
+            levels[level]["rows"].append(match.groups())
+        match = re.match(r"^SCAN (PASS|FAIL) (\w+)$", line)
+        if match:
+            levels[match.group(2)]["verdict"] = match.group(1)
+    for level in ("sdm_tile", "sinopia_sdm"):
+        if level not in levels or len(levels[level]["rows"]) != levels[level]["chains"] or "verdict" not in levels[level]:
+            raise ValueError(f"{path}: no complete result for {level}")
+    return levels
+
+
+def pair(figures, key, digits=1):
+    entry = figures.get(key)
+    if entry is None:
+        return "-"
+    return f"{fmt(entry[0], digits)} / {fmt(entry[1], digits)}"
+
+
+def difference_cell(cell):
+    if not cell:
+        return "-"
+    setup, hold = (("-" if cell[check] is None else f"{cell[check]:+.1f}") for check in ("setup", "hold"))
+    return f"{setup} / {hold} ({cell['over']} over, {cell['one-sided']} alone)"
+
+
+def doc(args):
+    work, signoff = Path(args.work), Path(args.signoff)
+    files, sources, verdicts, commit = read_manifest(Path(args.handoff) / "MANIFEST")
+    reports = {level: json.loads((signoff / level / "report.json").read_text()) for level in ("sdm_tile", "sinopia_sdm")}
+    tables = json.loads((work / "pins.json").read_text())
+    model = json.loads((work / "model-check.json").read_text())
+    clock = clock_figures(Path(args.checks) / "clock-check.rpt")
+    scan = scan_figures(args.scan)
+    tile_odb, top_odb = (sources[f"build/{level}/final.odb"] for level in ("sdm_tile", "sinopia_sdm"))
+    tile_figures, top_figures = reports["sdm_tile"]["figures"], reports["sinopia_sdm"]["figures"]
+    measured = f"tile ``final.odb`` {short(tile_odb)}, top ``final.odb`` {short(top_odb)}"
+    regions = {}
+
+    rows = [[f"``{path}``", short(digest)] for path, digest in sorted(sources.items()) if path.startswith("build/")]
+    rows += [[f"signoff run of ``{level}``", verdicts.get(level, "-")] for level in ("sdm_tile", "sinopia_sdm")]
+    rows.append(["commit of the hand-off", short(commit)])
+    regions["views"] = "\n\n".join([f"The hand-off was made from these databases (sha256, first 12 digits):",
+                                     rst_table(["Source", "sha256 or verdict"], rows, [70, 30])])
+
+    for name in ("block-pins", "tile-chain-pins"):
+        regions[name] = f"From the abstracts in the hand-off ({measured}).\n\n{tables[name]}"
+    regions["stacking"] = tables["stacking"]
+
+    rows = []
+    for label, key, pick in (("Tile clock pins", None, None), ("Tile flops, earliest / latest / mean", "tile flops", None),
+                             ("Control and top flops, earliest / latest / mean", "control and top flops", None),
+                             ("All flops, earliest / latest / mean", "all flops", None)):
+        row = [label]
+        for corner in ("SS", "FF"):
+            entry = clock[("Flat design", corner)]
+            if key is None:
+                pins = [values[0] for values in entry["tiles"].values()]
+                row.append(f"{min(pins):.1f} to {max(pins):.1f}")
+            else:
+                row.append(" / ".join(f"{value:.1f}" for value in entry[key][1:]))
+        rows.append(row)
+    rows.append(["Insertion delay to any flop (limit 595 at SS)"] +
+                [f"{clock[('Flat design', corner)]['insertion']:.1f}" for corner in ("SS", "FF")])
+    rows.append(["Skew over all flops (limit 100)"] + [f"{clock[('Flat design', corner)]['skew']:.1f}" for corner in ("SS", "FF")])
+    rows.append(["Inside a tile, insertion / skew (limits 350 / 80)"] +
+                [f"{max(v[1] for v in clock[('Flat design', c)]['tiles'].values()):.1f} / "
+                 f"{max(v[2] for v in clock[('Flat design', c)]['tiles'].values()):.1f}" for c in ("SS", "FF")])
+    rows.append(["Decision registers from the mean (within 30)"] +
+                [f"{min(v[3] for v in clock[('Flat design', c)]['tiles'].values()):+.1f} to "
+                 f"{max(v[3] for v in clock[('Flat design', c)]['tiles'].values()):+.1f}" for c in ("SS", "FF")])
+    rows.append(["SRAM clock pins"] + [f"{min(clock[('Flat design', c)]['sram']):.1f} to {max(clock[('Flat design', c)]['sram']):.1f}"
+                                       for c in ("SS", "FF")])
+    rows.append(["Mean with the tiles as views (signoff)"] +
+                [f"{top_figures[f'clock_arrival_clk_func_{c}_ns'] * 1000:.1f}" for c in ("SS", "FF")])
+    regions["clock"] = "\n\n".join([
+        f"Clock arrival at the flops in ps, the mean of early and late arrival, flat with the tiles by their netlists"
+        f" and SPEF, functional mode ({measured}; own clock check):",
+        rst_table(["Figure", "SS", "FF"], rows, [52, 24, 24])])
+
+    sessions = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
+    header = ["Ports"] + [f"{'Functional' if mode == 'func' else 'Shift'}, {corner}" for mode, corner in sessions]
+    names = [name for name, _ in PORT_GROUPS]
+    rows = []
+    for name in names:
+        cells = [model.get(f"{mode} {corner} {name}") for mode, corner in sessions]
+        if not any(cells):
+            continue
+        rows.append([name] + [f"{fmt(cell['flat_setup'])} / {fmt(cell['flat_hold'])}" if cell else "-" for cell in cells])
+    means = " and ".join(f"{model[f'func {corner}']['mean']:.1f} ps at {corner}" for corner in ("SS", "FF"))
+    decision = model["func SS dec_data"]["flat_setup"]
+    regions["port-slack"] = "\n\n".join([
+        f"Worst setup / hold slack in ps over each group of ports ({measured}; ``make handoff``). The mean clock"
+        f" arrival is {means}. The decision port's margin is {decision:.1f} ps of setup slack at functional SS.",
+        rst_table(header, rows, [24, 19, 19, 19, 19])])
+
+    rows = []
+    for name in names:
+        cells = [model.get(f"{mode} {corner} {name}") for mode, corner in sessions]
+        if not any(cells):
+            continue
+        rows.append([name] + [difference_cell(cell) for cell in cells])
+    exact = max(model[f"{mode} {corner}"]["interface"] for mode, corner in sessions)
+    arrival = max(abs(model[f"{mode} {corner}"]["arrival"]) for mode, corner in sessions)
+    regions["model-agreement"] = "\n\n".join([
+        f"The block's views against flat timing, view minus flat in ps, worst setup / hold difference in each group,"
+        f" the number of ports more than 10 ps apart and of checks in only one session ({measured}; ``make handoff``)."
+        f" The interface netlists agree with the full flat design within {exact:.2f} ps, and the input arrivals of the"
+        f" standalone constraints with the working ones within {arrival:.2f} ps.",
+        rst_table(header, rows, [24, 19, 19, 19, 19])])
+
+    drops = {level: ir_drops(reports[level]) for level in reports}
+    tile_power, top_power = tile_figures["power_mw"], top_figures["power_mw"]
+    sram = (top_figures["macro_power_mw"] - TILE_COUNT * tile_power) / 2
+    rows = [["``sdm_tile``, one tile", f"{tile_power:.1f}",
+             *[f"{drops['sdm_tile'][net][0]:.2f}% ({drops['sdm_tile'][net][2]:.1f} mV)" for net in ("VDD", "VSS")],
+             f"{drops['sdm_tile']['VDD'][1]:.1f}%"],
+            ["``sinopia_sdm``, whole block", f"{top_power:.1f}",
+             *[f"{drops['sinopia_sdm'][net][0]:.2f}% ({drops['sinopia_sdm'][net][2]:.1f} mV)" for net in ("VDD", "VSS")],
+             f"{drops['sinopia_sdm']['VDD'][1]:.1f}%"],
+            ["Each SRAM, as counted", f"{sram:.2f}", "", "", ""]]
+    regions["power"] = "\n\n".join([
+        f"Power at TT on the sustained workload, and static IR drop per rail of each level from its own pins"
+        f" ({measured}; signoff runs). The block's power holds {top_figures['macro_power_mw']:.1f} mW of tiles and"
+        f" SRAMs and {top_power - top_figures['macro_power_mw']:.1f} mW of the top's own cells. The top's worst drop is"
+        f" at {drops['sinopia_sdm']['VDD'][3]}.",
+        rst_table(["Level", "Power (mW)", "IR drop VDD", "IR drop VSS", "Limit"], rows, [30, 14, 20, 20, 16])])
+
+    rows = []
+    for chain, own, length, polarity, *_ in scan["sinopia_sdm"]["rows"]:
+        rows.append([chain, own, f"{TILE_COUNT} x {scan['sdm_tile']['rows'][int(chain)][1]}", length,
+                     "inverted" if polarity == "inverted" else "as shifted in"])
+    regions["scan"] = "\n\n".join([
+        f"Chain lengths in flops, from the shift simulation through every chain ({measured}; own scan check,"
+        f" {scan['sinopia_sdm']['verdict'].lower()}):",
+        rst_table(["Chain", "Control section", "Tiles", "Total", "Data at scan_out"], rows, [12, 22, 22, 16, 28])])
+
+    regions["targets"] = target_table(reports, clock, model, measured)
+
+    for path in args.docs:
+        text = Path(path).read_text()
+        for name, content in regions.items():
+            pattern = re.compile(rf"(\.\. begin generated {re.escape(name)}\n).*?(\n\.\. end generated {re.escape(name)}\n)", re.S)
+            text, count = pattern.subn(lambda match: f"{match.group(1)}\n{content}\n{match.group(2)}", text)
+        unknown = set(re.findall(r"^\.\. begin generated (\S+)$", text, re.M)) - set(regions)
+        if unknown:
+            print(f"doc: {path} has regions that nothing writes: {', '.join(sorted(unknown))}")
+            return 1
+        Path(path).write_text(text)
+        print(f"doc: {path} written")
+    return 0
+
+
+def target_table(reports, clock, model, measured):
+    tile, top = reports["sdm_tile"]["figures"], reports["sinopia_sdm"]["figures"]
+    ss, ff = clock[("Flat design", "SS")], clock[("Flat design", "FF")]
+    decision = model.get("func SS dec_data", {}).get("flat_setup")
+    rows = [
+        ["Clock, SS 0.63 V 100 C", "941 ps", f"setup {top['setup_slack_ns'] * 1000:+.1f} ps, hold {top['hold_slack_ns'] * 1000:+.1f} ps"
+         f" at FF (top, tiles as views); tile {tile['setup_slack_ns'] * 1000:+.1f} / {tile['hold_slack_ns'] * 1000:+.1f} ps"],
+        ["Insertion delay to any flop", "595 ps at SS", f"{ss['insertion']:.1f} ps at SS, {ff['insertion']:.1f} ps at FF (flat)"],
+        ["Skew overall", "100 ps", f"{ss['skew']:.1f} ps at SS, {ff['skew']:.1f} ps at FF (flat)"],
+        ["Insertion and skew in a tile", "350 ps, 80 ps",
+         f"{max(v[1] for v in ss['tiles'].values()):.1f} ps, {max(v[2] for v in ss['tiles'].values()):.1f} ps at SS"],
+        ["Decision output", "612 ps after the mean", f"setup slack {fmt(decision)} ps at SS (flat)"],
+        ["Static IR drop per rail", "3%, 1.5% a level", f"tile {tile['ir_drop_pct']:.2f}%, top {top['ir_drop_pct']:.2f}%"],
+        ["Throughput", "16 symbols per cycle", f"{top['bench_symbols_per_cycle']:.0f}"],
+        ["Tile views against flat timing", "10 ps at every tile port", "misses at 30 items (own check)"],
+        ["Signoff", "SIGNOFF PASS at every level", f"tile {reports['sdm_tile']['verdict']}, top {reports['sinopia_sdm']['verdict']}"],
+    ]
+    return "\n\n".join([f"Targets against the figures of the run ({measured}):",
+                         rst_table(["Target", "Limit", "Measured"], rows, [30, 24, 46])])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("sdc-check")
+    command.add_argument("--dirs", nargs="+", required=True, help="LEVEL=FOLDER of the sessions")
+    command.add_argument("--modes", nargs="+", default=list(MODES))
+    command.add_argument("--corners", nargs="+", default=list(CORNERS))
+    command.add_argument("--report", required=True)
+
+    command = commands.add_parser("model-check")
+    command.add_argument("--flat-dir", required=True)
+    command.add_argument("--model-dir", required=True)
+    command.add_argument("--check-dir", required=True)
+    command.add_argument("--modes", nargs="+", default=list(MODES))
+    command.add_argument("--corners", nargs="+", default=list(CORNERS))
+    command.add_argument("--agreement", type=float, default=10.0)
+    command.add_argument("--report", required=True)
+    command.add_argument("--figures")
+
+    command = commands.add_parser("pins")
+    command.add_argument("--top-lef", required=True)
+    command.add_argument("--tile-lef", required=True)
+    command.add_argument("--top-def", required=True)
+    command.add_argument("--report", required=True)
+    command.add_argument("--tables")
+
+    command = commands.add_parser("interface")
+    command.add_argument("--nets", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--out-netlist", required=True)
+    command.add_argument("--spef", nargs="+", required=True)
+    command.add_argument("--out-spef", nargs="+", required=True)
+
+    command = commands.add_parser("manifest")
+    for option in ("--handoff", "--work", "--tile-build", "--top-build", "--tile-signoff", "--top-signoff",
+                   "--commit", "--out"):
+        command.add_argument(option, required=True)
+
+    command = commands.add_parser("doc")
+    for option in ("--handoff", "--work", "--signoff", "--checks", "--scan"):
+        command.add_argument(option, required=True)
+    command.add_argument("--docs", nargs="+", required=True)
+
+    args = parser.parse_args()
+    return {"sdc-check": sdc_check, "model-check": model_check, "pins": pins, "interface": interface,
+            "manifest": manifest, "doc": doc}[args.command](args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
