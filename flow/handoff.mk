@@ -83,10 +83,12 @@ $(HANDOFF_WORK)/tile/$(1)_$(2).done: $(HANDOFF_WORK)/copied flow/handoff/tile.tc
 endef
 
 # the top's views, one session a corner, by the tile's own view script: a folder of the session's
-# own gives it the top's setup in place of the tile's
+# own gives it the top's setup in place of the tile's. The output arcs are then set to the top's
+# own arrival at each port, over clock slew and load
 define handoff_view_rule
 $(HANDOFF_TOP_DIR)/sinopia_sdm_$(call handoff_lower,$(1)).lib: $(HANDOFF_WORK)/copied flow/sdm_tile/views.tcl \
-  flow/handoff/model_setup.tcl flow/lib/asap7.tcl constraints/sinopia_sdm.func.sdc
+  flow/handoff/model_setup.tcl flow/handoff/view_outputs.tcl flow/handoff/handoff.py flow/lib/asap7.tcl \
+  constraints/sinopia_sdm.func.sdc
 	@rm -rf $(HANDOFF_WORK)/view_$(1)
 	@mkdir -p $(HANDOFF_WORK)/view_$(1)/flow/lib $(HANDOFF_WORK)/view_$(1)/flow/sdm_tile $(HANDOFF_WORK)/view_$(1)/top/views
 	@ln -s $(abspath flow/lib/asap7.tcl) $(HANDOFF_WORK)/view_$(1)/flow/lib/asap7.tcl
@@ -101,10 +103,17 @@ $(HANDOFF_TOP_DIR)/sinopia_sdm_$(call handoff_lower,$(1)).lib: $(HANDOFF_WORK)/c
 	@tail -1 $(HANDOFF_WORK)/view_$(1)/view.log
 	@sed -e '1s/^library (sdm_tile_$(call handoff_lower,$(1))) {$$$$/library (sinopia_sdm_$(call handoff_lower,$(1))) {/' \
 	  -e 's/^  cell ("sdm_tile") {$$$$/  cell ("sinopia_sdm") {/' \
-	  $(HANDOFF_WORK)/view_$(1)/top/views/sdm_tile_$(call handoff_lower,$(1)).lib > $$@.tmp
-	@test "$$$$(grep -c '^library (sinopia_sdm_$(call handoff_lower,$(1))) {$$$$\|^  cell ("sinopia_sdm") {$$$$' $$@.tmp)" = 2 \
-	  || { echo "$$@: the view's library and cell were not renamed"; exit 1; }
-	@mv $$@.tmp $$@
+	  $(HANDOFF_WORK)/view_$(1)/top/views/sdm_tile_$(call handoff_lower,$(1)).lib > $(HANDOFF_WORK)/view_$(1)/renamed.lib
+	@test "$$$$(grep -c '^library (sinopia_sdm_$(call handoff_lower,$(1))) {$$$$\|^  cell ("sinopia_sdm") {$$$$' \
+	  $(HANDOFF_WORK)/view_$(1)/renamed.lib)" = 2 || { echo "$$@: the view's library and cell were not renamed"; exit 1; }
+	$$(call handoff_session,$(HANDOFF_WORK)/view_$(1)/arrivals,HANDOFF_CORNER=$(1) HANDOFF_OUT=$(HANDOFF_WORK)/view_$(1)/arrivals \
+	  HANDOFF_VIEW=$(HANDOFF_WORK)/view_$(1)/renamed.lib HANDOFF_TOP_ODB=$(TOP_BUILD)/final.odb \
+	  HANDOFF_TOP_SPEF=$(HANDOFF_TOP_DIR)/sinopia_sdm_$(call handoff_lower,$(1)).spef \
+	  HANDOFF_TILE_LIB=$(HANDOFF_TILE_DIR)/sdm_tile_$(call handoff_lower,$(1)).lib \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/view_$(1)/top/views/sdm_tile.model.sdc \
+	  openroad -threads $(HANDOFF_THREADS) -no_init -exit flow/handoff/view_outputs.tcl,the top's own arrival at its outputs $(1))
+	$(HANDOFF_TOOL) view-outputs --view $(HANDOFF_WORK)/view_$(1)/renamed.lib --arrivals $(HANDOFF_WORK)/view_$(1)/arrivals \
+	  --out $$@
 endef
 
 # the tile's interface netlist and SPEF for flat timing of the block's ports: its clock network and

@@ -235,9 +235,9 @@ def model_check(args):
     report.add("Each port's worst setup and hold slack, flat (the top's netlist and SPEF with each tile's interface netlist")
     report.add("and SPEF, the working constraints) and with the block's view in a host design (the standalone")
     report.add("constraints of the same mode and corner). The interface netlist keeps the tile's clock network to every")
-    report.add("flop and the paths between its symbol, decision, llr and scan outputs and their registers; it is held to")
-    report.add(f"the own checks' full flat session within {INTERFACE_TOLERANCE_PS} ps at those tile pins and at the mean"
-               " clock arrival.")
+    report.add("flop, the scan enable's nets and the paths between its symbol, decision, llr and scan outputs and their")
+    report.add(f"registers; it is held to the own checks' full flat session within {INTERFACE_TOLERANCE_PS} ps at those tile")
+    report.add("pins and at the mean clock arrival.")
     report.add(f"'over' counts ports whose slack differs by more than {args.agreement:.0f} ps, and 'alone' the checks that")
     report.add("only one session times (the view keeps the scan arcs in both modes). Both are stated, not judged.")
     report.add("Input arrivals differ only through the driver's load, so they check the standalone constraints' delays.")
@@ -563,6 +563,63 @@ def interface(args):
     return 0
 
 
+# view-outputs: the block's output arcs set to its own arrival at each port. The tile's view script
+# keeps the slope of write_timing_model's tables over the load, which suits a tile pin, but at the
+# block's ports that slope is about twice the real one and put the arcs 50 ps early at 4 fF
+
+def view_outputs(args):
+    arrivals = {}
+    for row in read_table(args.arrivals):
+        arrivals[(row["port"], row["side"], row["edge"], float(row["clock_slew"]), float(row["load"]))] = float(row["arrival"])
+    lines = Path(args.view).read_text().splitlines(keepends=True)
+    template = re.search(r'lu_table_template\(output_delay\) \{[^}]*index_1\("([^"]+)"\);\s*index_2\("([^"]+)"\);',
+                         "".join(lines))
+    if not template:
+        print(f"view-outputs: {args.view} has no output_delay template")
+        return 1
+    slews, loads = ([float(value) for value in group.split(",")] for group in template.groups())
+    outputs = {key[0] for key in arrivals}
+    indexes = [f'index_{number_}("{", ".join(f"{value:.5f}" for value in values)}");'
+               for number_, values in ((1, slews), (2, loads))]
+    pin = side = edge = None
+    replaced = 0
+    written = []
+    for line in lines:
+        indent = line[:len(line) - len(line.lstrip())]
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin, side, edge = match.group(1), None, None
+        elif pin in outputs and re.match(r"\s*timing\(\) \{", line):
+            side, edge = "max", None
+        elif side and 'sdf_cond : "early";' in line:
+            side = "min"
+        elif side and re.match(r"\s*cell_(rise|fall)\(\w+\) \{", line):
+            # a table of the load alone becomes one over clock slew and load, as the others are
+            edge = re.match(r"\s*cell_(rise|fall)", line).group(1)
+            written.append(f"{indent}cell_{edge}(output_delay) {{\n")
+            written.extend(f"{indent}  {index}\n" for index in indexes)
+            continue
+        elif side and edge and re.match(r"\s*index_\d\(", line):
+            continue
+        elif side and edge and re.match(r"\s*values\(", line):
+            try:
+                rows = [", ".join(f"{arrivals[(pin, side, edge, slew, load)]:.5f}" for load in loads) for slew in slews]
+            except KeyError as missing:
+                print(f"view-outputs: no arrival for {missing}")
+                return 1
+            line = indent + "values(" + ", ".join(f'"{row}"' for row in rows) + ");\n"
+            edge = None
+            replaced += 1
+        written.append(line)
+    lines = written
+    if replaced != 4 * len(outputs):
+        print(f"view-outputs: {replaced} output tables replaced, expected {4 * len(outputs)} for {len(outputs)} outputs")
+        return 1
+    Path(args.out).write_text("".join(lines))
+    print(f"view-outputs: {replaced} output tables of {len(outputs)} outputs set to the block's own arrivals")
+    return 0
+
+
 # manifest: every delivered file, the database that it came from, its corner and the commit
 
 CONSTRAINTS_NOTE = """\
@@ -619,7 +676,8 @@ def manifest(args):
                         [top / "final.odb", handoff / f"sinopia_sdm/sinopia_sdm_{lower(corner)}.spef",
                          handoff / f"sdm_tile/sdm_tile_{lower(corner)}.lib"], None,
                         "write_timing_model on the routed top with the tile's views, one session a corner, by"
-                        " flow/sdm_tile/views.tcl with flow/handoff/model_setup.tcl"))
+                        " flow/sdm_tile/views.tcl with flow/handoff/model_setup.tcl; output arcs set to the top's own"
+                        " arrival at each port over clock slew and load (flow/handoff/view_outputs.tcl)"))
     for mode in MODES:
         for corner in CORNERS:
             entries.append((f"sinopia_sdm/sinopia_sdm.{mode}.{lower(corner)}.sdc", corner,
@@ -999,6 +1057,11 @@ def main():
     command.add_argument("--spef", nargs="+", required=True)
     command.add_argument("--out-spef", nargs="+", required=True)
 
+    command = commands.add_parser("view-outputs")
+    command.add_argument("--view", required=True)
+    command.add_argument("--arrivals", required=True)
+    command.add_argument("--out", required=True)
+
     command = commands.add_parser("manifest")
     for option in ("--handoff", "--work", "--tile-build", "--top-build", "--tile-signoff", "--top-signoff",
                    "--commit", "--out"):
@@ -1011,6 +1074,7 @@ def main():
 
     args = parser.parse_args()
     return {"sdc-check": sdc_check, "model-check": model_check, "pins": pins, "interface": interface,
+            "view-outputs": view_outputs,
             "manifest": manifest, "doc": doc}[args.command](args)
 
 

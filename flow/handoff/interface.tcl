@@ -36,15 +36,17 @@ while {[llength $queue]} {
 }
 
 # the paths from the symbol inputs to their first registers, and from the last registers to the
-# decision, llr and scan outputs, which are the only ones that reach the block's ports
+# decision, llr and scan outputs, which are the only ones that reach the block's ports. The scan
+# enable's nets are kept too, since its case analysis selects the flops' inputs and holds the clock
+# gates open in shift mode
 set cone_nets {}
-set inputs [get_fanout -from [get_ports sym_data*] -flat]
+set inputs [get_fanout -from [get_ports {sym_data* scan_en}] -flat]
 set outputs [get_fanin -to [get_ports {dec_data* llr_data* scan_out*}] -flat]
 foreach pin [concat $inputs $outputs] {
   set net [$pin net]
   if {$net ne "NULL"} { dict set cone_nets [get_full_name $net] 1 }
 }
-foreach port [get_ports {sym_data* dec_data* llr_data* scan_out*}] {
+foreach port [get_ports {sym_data* scan_en dec_data* llr_data* scan_out*}] {
   dict set cone_nets [get_full_name [port_net $port]] 1
 }
 
