@@ -68,7 +68,7 @@ $(HANDOFF_WORK)/pins.rpt: $(HANDOFF_TOP_DIR)/sinopia_sdm.lef $(HANDOFF_WORK)/cop
 # the tile's standalone constraints from its working ones, then timed against them
 define handoff_tile_rule
 $(HANDOFF_WORK)/tile/$(1)_$(2).done: $(HANDOFF_WORK)/copied flow/handoff/tile.tcl $(HANDOFF_SCRIPTS) constraints/sdm_tile.$(1).sdc
-	$$(call handoff_session,$$(basename $$@),HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	$$(call handoff_session,$$(basename $$@),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	  HANDOFF_OUT=$$(basename $$@) \
 	  HANDOFF_SDC=constraints/sdm_tile.$(1).sdc HANDOFF_TILE_ODB=$(TILE_BUILD)/final.odb \
 	  HANDOFF_TILE_SPEF=$(HANDOFF_TILE_DIR)/sdm_tile_$(call handoff_lower,$(2)).spef \
@@ -137,7 +137,7 @@ $(HANDOFF_INTERFACE)/sdm_tile.v $(HANDOFF_INTERFACE_SPEF) &: $(HANDOFF_INTERFACE
 define handoff_flat_rule
 $(HANDOFF_WORK)/flat/$(1)_$(2).done: $(HANDOFF_INTERFACE)/sdm_tile.v $(HANDOFF_INTERFACE_SPEF) flow/handoff/flat.tcl \
   $(HANDOFF_SCRIPTS) constraints/sinopia_sdm.$(1).sdc
-	$$(call handoff_session,$$(basename $$@),HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	$$(call handoff_session,$$(basename $$@),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	  HANDOFF_OUT=$$(basename $$@) \
 	  HANDOFF_SDC=constraints/sinopia_sdm.$(1).sdc $$(call handoff_flat_inputs,$(2)) \
 	  HANDOFF_STANDALONE=$(HANDOFF_TOP_DIR)/sinopia_sdm.$(1).$(call handoff_lower,$(2)).sdc \
@@ -185,7 +185,8 @@ $(HANDOFF_TOP_DIR)/sinopia_sdm.model-check.rpt: $(HANDOFF_FLAT_SESSIONS) $(HANDO
 	  || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_WORK)/pins.rpt $(HANDOFF_WORK)/sdc-check.rpt $(HANDOFF_TOP_DIR)/sinopia_sdm.model-check.rpt \
+# rewritten on every run, so that it gives the commit and the files as they stand
+$(HANDOFF)/MANIFEST: check-force $(HANDOFF_WORK)/pins.rpt $(HANDOFF_WORK)/sdc-check.rpt $(HANDOFF_TOP_DIR)/sinopia_sdm.model-check.rpt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/sinopia_sdm_$(call handoff_lower,$(corner)).lib) \
   flow/handoff/handoff.py
 	$(HANDOFF_TOOL) manifest --handoff $(HANDOFF) --work $(HANDOFF_WORK) --tile-build $(TILE_BUILD) --top-build $(TOP_BUILD) \

@@ -166,7 +166,6 @@ proc write_reference {file reference flops} {
 
 proc standalone_header {design mode corner source} {
   set header "# $design, $mode mode, $corner: written by flow/handoff/sdc.tcl from $source"
-  append header " of commit [string range $::env(HANDOFF_COMMIT) 0 11]"
   set in [open $source]
   set text [read $in]
   close $in
