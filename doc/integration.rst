@@ -108,6 +108,37 @@ kept. The constraints select the mode by case analysis on ``scan_en``.
 
 .. begin generated views
 
+The hand-off was made from these databases (sha256, first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Source
+     - sha256 or verdict
+   * - ``build/sdm_tile/final.def``
+     - 2779d76f8f8a
+   * - ``build/sdm_tile/final.odb``
+     - 59c7820e3b84
+   * - ``build/sdm_tile/views/sdm_tile.gds``
+     - 457778454a05
+   * - ``build/sdm_tile/views/sdm_tile.spef``
+     - 933af9daa912
+   * - ``build/sdm_tile/views/sdm_tile.v``
+     - 6886323781c4
+   * - ``build/sinopia_sdm/final.def``
+     - 2603709c11c7
+   * - ``build/sinopia_sdm/final.odb``
+     - 963f5e931045
+   * - ``build/sinopia_sdm/final.v``
+     - 614fdbe5496e
+   * - signoff run of ``sdm_tile``
+     - PASS
+   * - signoff run of ``sinopia_sdm``
+     - PASS
+   * - commit of the hand-off
+     - 448897c6a728
+
 .. end generated views
 
 Floorplan and pins
@@ -122,9 +153,62 @@ and the control section. Offsets below are pin centres.
 
 .. begin generated block-pins
 
+From the abstracts in the hand-off (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 8 52
+
+   * - Pins
+     - Edge
+     - Layer
+     - Centre (um from the south-west corner)
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - south
+     - M5
+     - x 4.140, 7.500, 8.172
+   * - ``scan_out[7:0]``
+     - south
+     - M5
+     - x 1.452 to 6.828, in order
+   * - ``scan_in[7:0]``
+     - south
+     - M5
+     - x 28.620 to 33.324, in order
+   * - ``sym_valid``, ``sym_ovh``, ``sym_sof``, ``dec_valid``
+     - west
+     - M4
+     - y 43.692, 44.076, 44.460, 44.844
+   * - ``llr_valid``, ``llr_resp``
+     - east
+     - M4
+     - y 43.692, 44.076
+   * - ``sym_data[32k+31:32k]``
+     - west
+     - M4
+     - y 46.188 to 58.092 in lane 0, plus k x 77.76
+   * - ``dec_data[12k+11:12k]``
+     - west
+     - M4
+     - y 64.620 to 68.844 in lane 0, plus k x 77.76
+   * - ``llr_data[72k+71:72k]``
+     - east
+     - M4
+     - y 45.276 to 115.116 in lane 0, plus k x 77.76
+   * - ``VDD``
+     - top face
+     - M7
+     - 17 straps 0.544 um wide, x from 3.200, y 1.071 to 1287.369
+   * - ``VSS``
+     - top face
+     - M7
+     - 17 straps 0.544 um wide, x from 2.432, y 1.071 to 1287.369
+
 .. end generated block-pins
 
 .. begin generated stacking
+
+The tiles stand unflipped in one column, tile k at (8.640, 43.200 + k x 77.76) um from the block's south-west corner. Each tile is 147.96 x 73.98 um, so the channels between them are 3.78 um high.
 
 .. end generated stacking
 
@@ -138,6 +222,53 @@ tiles. ``clk``, ``rst_n``, ``scan_en``, ``tile_id`` and ``ctl_*`` enter on
 the west edge at the same offsets in every tile.
 
 .. begin generated tile-chain-pins
+
+From the abstracts in the hand-off (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 32 8 28
+
+   * - North edge
+     - South edge
+     - Layer
+     - Centre x (um from the west edge)
+   * - ``ps_in_sum_a[31:0]``
+     - ``ps_out_sum_a[31:0]``
+     - M5
+     - 36.588 to 50.412
+   * - ``ps_in_sum_a2[51:0]``
+     - ``ps_out_sum_a2[51:0]``
+     - M5
+     - 50.796 to 73.452
+   * - ``ps_in_sum_d2[21:0]``
+     - ``ps_out_sum_d2[21:0]``
+     - M5
+     - 97.644 to 107.244
+   * - ``ps_in_sum_p2[51:0]``
+     - ``ps_out_sum_p2[51:0]``
+     - M5
+     - 74.412 to 97.260
+   * - ``ps_in_sum_y2[35:0]``
+     - ``ps_out_sum_y2[35:0]``
+     - M5
+     - 107.628 to 123.372
+   * - ``ld_out_addr[4:0]``
+     - ``ld_in_addr[4:0]``
+     - M5
+     - 8.940 to 11.628
+   * - ``ld_out_data[35:0]``
+     - ``ld_in_data[35:0]``
+     - M5
+     - 12.012 to 30.060
+   * - ``ld_out_valid``
+     - ``ld_in_valid``
+     - M5
+     - 8.556
+   * - ``scan_out[7:0]``
+     - ``scan_in[7:0]``
+     - M5
+     - 10.284 to 137.772
 
 .. end generated tile-chain-pins
 
@@ -160,6 +291,46 @@ each corner. Signoff, which times the block with the tiles as views, takes
 the mean over the top's own registers alone.
 
 .. begin generated clock
+
+Clock arrival at the flops in ps, the mean of early and late arrival, flat with the tiles by their netlists and SPEF, functional mode (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045; own clock check):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS
+     - FF
+   * - Tile clock pins
+     - 401.2 to 411.6
+     - 307.9 to 317.7
+   * - Tile flops, earliest / latest / mean
+     - 535.6 / 583.2 / 560.8
+     - 396.6 / 449.3 / 419.8
+   * - Control and top flops, earliest / latest / mean
+     - 518.2 / 579.0 / 556.0
+     - 387.1 / 440.1 / 419.8
+   * - All flops, earliest / latest / mean
+     - 518.2 / 583.2 / 560.6
+     - 387.1 / 449.3 / 419.8
+   * - Insertion delay to any flop (limit 595 at SS)
+     - 583.2
+     - 449.3
+   * - Skew over all flops (limit 100)
+     - 65.0
+     - 62.2
+   * - Inside a tile, insertion / skew (limits 350 / 80)
+     - 171.6 / 36.1
+     - 131.6 / 42.3
+   * - Decision registers from the mean (within 30)
+     - -19.4 to -7.8
+     - -13.5 to -3.0
+   * - SRAM clock pins
+     - 576.3 to 576.9
+     - 437.4 to 437.9
+   * - Mean with the tiles as views (signoff)
+     - 556.0
+     - 419.8
 
 .. end generated clock
 
@@ -221,6 +392,68 @@ its setup slack at SS.
 
 .. begin generated port-slack
 
+Worst setup / hold slack in ps over each group of ports (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045; ``make handoff``). The mean clock arrival is 560.6 ps at SS and 419.8 ps at FF. The decision port's margin is 166.7 ps of setup slack at functional SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Ports
+     - Functional, SS
+     - Functional, FF
+     - Shift, SS
+     - Shift, FF
+   * - sym_data
+     - 55.3 / 79.0
+     - 268.4 / 9.7
+     - 9122.9 / 76.0
+     - 9324.5 / 10.5
+   * - sym_valid, ovh, sof
+     - 97.0 / 128.4
+     - 269.3 / 34.2
+     - 9164.6 / 125.5
+     - 9325.3 / 35.1
+   * - dec_data
+     - 166.7 / 87.6
+     - 227.6 / 38.0
+     - 9217.1 / 90.6
+     - 9289.6 / 37.1
+   * - dec_valid
+     - 158.8 / 106.9
+     - 224.8 / 56.1
+     - 9209.2 / 109.9
+     - 9286.8 / 55.3
+   * - llr_data
+     - 186.9 / 94.3
+     - 353.9 / 54.7
+     - 9237.3 / 97.3
+     - 9415.9 / 53.9
+   * - llr_valid, resp
+     - 241.8 / 162.0
+     - 380.9 / 88.0
+     - 9292.2 / 164.9
+     - 9442.9 / 87.2
+   * - rst_n
+     - 93.6 / 115.2
+     - 261.4 / 34.7
+     - 9206.2 / 112.3
+     - 9362.4 / 35.6
+   * - scan_en
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+   * - scan_in
+     - 65.6 / 86.7
+     - 247.7 / 22.3
+     - 7638.5 / 106.7
+     - 7789.5 / 31.0
+   * - scan_out
+     - 190.0 / 480.3
+     - 379.8 / 326.5
+     - 7307.0 / 541.1
+     - 7499.2 / 378.0
+
 .. end generated port-slack
 
 Constraints
@@ -249,13 +482,79 @@ pins and at the mean clock arrival.
 
 .. begin generated model-agreement
 
+The block's views against flat timing, view minus flat in ps, worst setup / hold difference in each group, the number of ports more than 10 ps apart and of checks in only one session (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045; ``make handoff``). The interface netlists agree with the full flat design within 0.11 ps, and the input arrivals of the standalone constraints with the working ones within 0.00 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Ports
+     - Functional, SS
+     - Functional, FF
+     - Shift, SS
+     - Shift, FF
+   * - sym_data
+     - +4.0 / +2.3 (0 over, 0 alone)
+     - +2.0 / +1.1 (0 over, 0 alone)
+     - +4.0 / -91.8 (32 over, 0 alone)
+     - +2.0 / -36.1 (31 over, 0 alone)
+   * - sym_valid, ovh, sof
+     - +2.1 / +0.9 (0 over, 0 alone)
+     - +0.6 / +0.5 (0 over, 0 alone)
+     - +2.1 / +0.9 (0 over, 0 alone)
+     - +0.6 / +0.5 (0 over, 0 alone)
+   * - dec_data
+     - -0.8 / +5.0 (0 over, 0 alone)
+     - +0.8 / +2.4 (0 over, 0 alone)
+     - -0.8 / +5.0 (0 over, 0 alone)
+     - +0.8 / +2.4 (0 over, 0 alone)
+   * - dec_valid
+     - -1.5 / +2.9 (0 over, 0 alone)
+     - +0.6 / +0.2 (0 over, 0 alone)
+     - -1.5 / +2.9 (0 over, 0 alone)
+     - +0.6 / +0.2 (0 over, 0 alone)
+   * - llr_data
+     - -1.2 / +5.1 (0 over, 0 alone)
+     - -0.4 / +2.5 (0 over, 0 alone)
+     - -1.3 / +5.1 (0 over, 0 alone)
+     - -0.4 / +2.5 (0 over, 0 alone)
+   * - llr_valid, resp
+     - -0.7 / +3.0 (0 over, 0 alone)
+     - +0.1 / +0.8 (0 over, 0 alone)
+     - -0.7 / +3.0 (0 over, 0 alone)
+     - +0.1 / +0.8 (0 over, 0 alone)
+   * - rst_n
+     - +2.0 / +0.9 (0 over, 0 alone)
+     - +0.6 / +0.5 (0 over, 0 alone)
+     - +2.0 / +0.9 (0 over, 0 alone)
+     - +0.6 / +0.5 (0 over, 0 alone)
+   * - scan_en
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+   * - scan_in
+     - +2.0 / +1.4 (0 over, 0 alone)
+     - +0.6 / +1.2 (0 over, 0 alone)
+     - +2.0 / +0.9 (0 over, 14 alone)
+     - +0.6 / +0.5 (0 over, 14 alone)
+   * - scan_out
+     - +3.7 / +4.1 (0 over, 0 alone)
+     - +4.0 / +1.7 (0 over, 0 alone)
+     - +0.2 / +3.9 (0 over, 14 alone)
+     - +0.4 / +1.6 (0 over, 14 alone)
+
 .. end generated model-agreement
 
-A difference is the view's slack less the flat slack. The block's views take
-the tile's views inside, so they carry the tile views' own differences at the
-chain and control pins (see Known limits). The "alone" column counts the
-scan arcs that the views keep in the functional mode, where ``scan_en`` holds
-the chains off in the flat design.
+A difference is the view's slack less the flat slack, so a negative one is
+pessimistic. Each view serves both modes, with the checks of the functional
+and the scan paths together. In shift mode the flat design passes no clock
+edge through a clock gate whose test enable is held high, as OpenSTA times
+it, so gated registers are untimed there, while the views keep their checks.
+Lane 0 of ``sym_data`` also feeds the control section's gated configuration
+word register (``u_ctrl.in_word``), so its hold slack in shift mode reads
+lower with the views. Likewise the checks of gated registers at ``scan_in``
+and ``scan_out`` are timed by the views alone.
 
 Power
 -----
@@ -275,6 +574,33 @@ each SRAM with its Liberty view's power plus the 3 mW that the specification
 counts for it, so SRAM power and the top's IR drop are estimates.
 
 .. begin generated power
+
+Power at TT on the sustained workload, and static IR drop per rail of each level from its own pins (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045; signoff runs). The block's power holds 325.2 mW of tiles and SRAMs and 7.4 mW of the top's own cells. The top's worst drop is at u_ctrl.u_accumulator.g_sram[1].u_sram.u_macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 20 16
+
+   * - Level
+     - Power (mW)
+     - IR drop VDD
+     - IR drop VSS
+     - Limit
+   * - ``sdm_tile``, one tile
+     - 19.2
+     - 0.49% (3.4 mV)
+     - 0.78% (5.4 mV)
+     - 1.5%
+   * - ``sinopia_sdm``, whole block
+     - 332.6
+     - 0.83% (5.8 mV)
+     - 0.74% (5.2 mV)
+     - 1.5%
+   * - Each SRAM, as counted
+     - 8.84
+     - 
+     - 
+     - 
 
 .. end generated power
 
@@ -297,6 +623,58 @@ back inverted. ``scan_en`` must be held at 0 in functional mode.
 
 .. begin generated scan
 
+Chain lengths in flops, from the shift simulation through every chain (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045; own scan check, pass):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 16 28
+
+   * - Chain
+     - Control section
+     - Tiles
+     - Total
+     - Data at scan_out
+   * - 0
+     - 524
+     - 16 x 583
+     - 9852
+     - as shifted in
+   * - 1
+     - 524
+     - 16 x 583
+     - 9852
+     - as shifted in
+   * - 2
+     - 525
+     - 16 x 583
+     - 9853
+     - inverted
+   * - 3
+     - 524
+     - 16 x 583
+     - 9852
+     - as shifted in
+   * - 4
+     - 524
+     - 16 x 583
+     - 9852
+     - as shifted in
+   * - 5
+     - 525
+     - 16 x 583
+     - 9853
+     - inverted
+   * - 6
+     - 524
+     - 16 x 583
+     - 9852
+     - as shifted in
+   * - 7
+     - 525
+     - 16 x 583
+     - 9853
+     - inverted
+
 .. end generated scan
 
 Known limits
@@ -312,7 +690,8 @@ Known limits
   "Own checks").
 - The SRAM has no layout and a typical view only: its cells are empty in the
   GDS, and its timing, power and IR drop figures are estimates.
-- The block's views are measured against flat timing but held to no figure
+- The block's views are measured against flat timing but held to no figure.
+  In shift mode they are pessimistic at the hold of lane 0's symbol inputs
   (Timing views).
 - 735 of the control section's 4,115 registers are placed outside it, in the
   strips and the channel over tile 0 (run record "Top, fourth pass").

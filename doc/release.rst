@@ -33,12 +33,80 @@ describe the pins, clocking, port budgets, power, reset and scan.
 
 .. begin generated views
 
+The hand-off was made from these databases (sha256, first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Source
+     - sha256 or verdict
+   * - ``build/sdm_tile/final.def``
+     - 2779d76f8f8a
+   * - ``build/sdm_tile/final.odb``
+     - 59c7820e3b84
+   * - ``build/sdm_tile/views/sdm_tile.gds``
+     - 457778454a05
+   * - ``build/sdm_tile/views/sdm_tile.spef``
+     - 933af9daa912
+   * - ``build/sdm_tile/views/sdm_tile.v``
+     - 6886323781c4
+   * - ``build/sinopia_sdm/final.def``
+     - 2603709c11c7
+   * - ``build/sinopia_sdm/final.odb``
+     - 963f5e931045
+   * - ``build/sinopia_sdm/final.v``
+     - 614fdbe5496e
+   * - signoff run of ``sdm_tile``
+     - PASS
+   * - signoff run of ``sinopia_sdm``
+     - PASS
+   * - commit of the hand-off
+     - 448897c6a728
+
 .. end generated views
 
 Figures
 -------
 
 .. begin generated targets
+
+Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Target
+     - Limit
+     - Measured
+   * - Clock, SS 0.63 V 100 C
+     - 941 ps
+     - setup +37.5 ps, hold +4.0 ps at FF (top, tiles as views); tile +0.5 / +7.3 ps
+   * - Insertion delay to any flop
+     - 595 ps at SS
+     - 583.2 ps at SS, 449.3 ps at FF (flat)
+   * - Skew overall
+     - 100 ps
+     - 65.0 ps at SS, 62.2 ps at FF (flat)
+   * - Insertion and skew in a tile
+     - 350 ps, 80 ps
+     - 171.6 ps, 36.1 ps at SS
+   * - Decision output
+     - 612 ps after the mean
+     - setup slack 166.7 ps at SS (flat)
+   * - Static IR drop per rail
+     - 3%, 1.5% a level
+     - tile 0.78%, top 0.83%
+   * - Throughput
+     - 16 symbols per cycle
+     - 16
+   * - Tile views against flat timing
+     - 10 ps at every tile port
+     - misses at 30 items (own check)
+   * - Signoff
+     - SIGNOFF PASS at every level
+     - tile PASS, top PASS
 
 .. end generated targets
 

@@ -5,7 +5,6 @@ HANDOFF_PYTHON ?= python3
 HANDOFF_TOOL := $(HANDOFF_PYTHON) flow/handoff/handoff.py
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_COMMIT := $(shell git rev-parse HEAD)
 handoff_lower = $(call check_lower,$(1))
 
 # signed-off databases and the runs that judged them; the hand-off reads them and never rebuilds them,
@@ -190,12 +189,13 @@ $(HANDOFF)/MANIFEST: check-force $(HANDOFF_WORK)/pins.rpt $(HANDOFF_WORK)/sdc-ch
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/sinopia_sdm_$(call handoff_lower,$(corner)).lib) \
   flow/handoff/handoff.py
 	$(HANDOFF_TOOL) manifest --handoff $(HANDOFF) --work $(HANDOFF_WORK) --tile-build $(TILE_BUILD) --top-build $(TOP_BUILD) \
-	  --tile-signoff $(HANDOFF_TILE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) --commit $(HANDOFF_COMMIT) --out $@
+	  --tile-signoff $(HANDOFF_TILE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) --out $@ \
+	  --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- flow constraints || echo ', with changes to flow or constraints not committed')"
 
 handoff: $(HANDOFF)/MANIFEST
 
 # the integration and release notes' generated tables, from the reports of the same run
 .PHONY: handoff-doc
 handoff-doc: $(HANDOFF)/MANIFEST
-	$(HANDOFF_TOOL) doc --handoff $(HANDOFF) --work $(HANDOFF_WORK) --signoff $(SIGNOFF_OUT) --checks $(CHECK_BUILD) \
+	$(HANDOFF_PYTHON) flow/handoff/notes.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --signoff $(SIGNOFF_OUT) --checks $(CHECK_BUILD) \
 	  --scan $(SCAN_DIR)/scan_check.rpt --docs doc/integration.rst doc/release.rst
