@@ -11,10 +11,9 @@ document and its arithmetic in the Datapath document.
 The figures in these notes come from the top's fifth pass on the tile after
 its timing ECO (run records "Top, fifth pass (control section's clock tree)"
 and "Tile clock tree, hand-built top", section Timing ECO), from both signoff
-runs on those databases, and from ``make handoff`` run once on them. Tables
-marked as generated are written by ``make handoff-doc`` from those reports,
-and each names the database that it was measured on. The block is not signed
-off (see Known limits).
+runs on those databases, and from ``make handoff`` run once on them. The
+tables that name a database are written by ``make handoff-doc`` from those
+reports. The block is not signed off (see Known limits).
 
 Instantiation
 -------------
@@ -386,8 +385,9 @@ are 5% early and late on cells and nets, and 10% on the SRAM, whose view is
 typical only. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every
 output loaded with 4 fF. The clock has a transition of 20 ps at the port.
 
-The slack at the ports below is flat, with the tiles by their netlists and
-SPEF, in the working constraints of each mode. The decision port's margin is
+The slack at the ports below is flat, with the tiles by their interface
+netlists and SPEF (see Timing views), in the working constraints of each
+mode. The decision port's margin is
 its setup slack at SS.
 
 .. begin generated port-slack
@@ -465,7 +465,8 @@ corner. Port delays count from the clock port: an input delay is its budget
 plus the clock's arrival at the register nearest the mean, late for the
 maximum and early for the minimum, and an output delay its budget less that
 arrival. Timing the tile with its standalone files gives the same port
-slacks as its working constraints, and so does the flat block.
+slacks as its working constraints, and the same holds for the block, timed
+flat.
 
 Timing views
 ^^^^^^^^^^^^
@@ -476,9 +477,8 @@ flat timing at the block's ports is measured by ``make handoff`` and stated
 here. Flat timing of the ports takes each tile by its interface netlist, its
 clock network to every flop, the nets of its scan enable and the paths
 between its registers and the pins that the block's ports reach, with that
-part of its SPEF. It agrees with the
-whole flat design of the own checks within the figure given, at those tile
-pins and at the mean clock arrival.
+part of its SPEF. It agrees with the whole flat design of the own checks
+within the figure given, at those tile pins and at the mean clock arrival.
 
 .. begin generated model-agreement
 
@@ -694,6 +694,6 @@ Known limits
   In shift mode they are pessimistic at the hold of lane 0's symbol inputs
   (Timing views).
 - 735 of the control section's 4,115 registers are placed outside it, in the
-  strips and the channel over tile 0 (run record "Top, fourth pass").
+  strips and the channel over tile 0 (run record "Top, fourth pass (to global route)").
 - ``make signoff`` has not run end to end from a clean checkout. The
   figures here will be replaced by those of that run.

@@ -28,8 +28,8 @@ Contents
        standalone SDC of both modes at each corner
 
 ``MANIFEST`` gives each file's sha256, corner and source databases, the
-commit and the verdict of each level's signoff run. The Integration notes
-describe the pins, clocking, port budgets, power, reset and scan.
+commit and the verdict of each level's signoff run. The Integration document
+describes the pins, clocking, port budgets, power, reset and scan.
 
 .. begin generated views
 
@@ -113,13 +113,14 @@ Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``f
 Open items
 ----------
 
-- The tile's views against flat timing miss at 30 items, by up to 34.7 ps at
-  the partial-sum pins, 47.6 ps at the hold of ``ctl_valid`` and 26.8 ps at
-  ``ld_in_valid`` of tile 0; the views are the pessimistic side. This keeps
-  the block from sign-off.
+- The tile's views against flat timing miss at 30 items on the fifth pass, by
+  up to 34.7 ps at the partial-sum pins, 47.6 ps at the hold of ``ctl_valid``
+  and 26.8 ps at ``ld_in_valid`` of tile 0. The views are the pessimistic
+  side, and this keeps the block from sign-off.
 - The SRAM has no layout and a typical timing view only, so its cells are
   empty in the GDS and its timing, power and IR drop figures are estimates.
-- The block's own views are held to no figure against flat timing; their
-  agreement is stated in the Integration notes, section Timing views.
+- The block's own views are held to no figure against flat timing, and their
+  agreement is stated in the Integration document, section Timing views. In
+  shift mode they are pessimistic at the hold of lane 0's symbol inputs.
 - ``make signoff`` has not yet run end to end from a clean checkout. This
   release will be replaced by the one made from that run.

@@ -45,7 +45,7 @@ def lower(corner):
     return corner.lower()
 
 
-# sdc-check: the standalone constraints time the tile exactly as the working ones do
+# sdc-check: the standalone constraints time each level exactly as the working ones do
 
 def sdc_check(args):
     report = Report(args.report, "Standalone constraints against the working ones (standalone minus working, ps)")
@@ -627,14 +627,16 @@ Every SDC stands alone. It is the working constraints of its level and mode (con
 with every variable and expression resolved: clock, uncertainty, transition, derates, drivers and loads
 are numbers. The working constraints count each port budget from the mean clock arrival at the flops
 through the signoff command's procedures, which refer the delay to the register nearest that mean. Here
-each -max delay is the budget plus that register's late clock arrival, and each -min delay the budget
-plus its early arrival, at the file's corner, so the delays count from the clock port and the files
-need neither the procedures nor a built tree. For the tile they are measured on its own extracted
-database, and timing the tile with each standalone file gives the same port slacks as the working file
-(sdc-check, within 0.05 ps). For the block they are measured flat, with both netlists and their SPEF,
-so the mean counts every flop, the tiles' included; signoff times the block with the tiles as views and
-takes the mean over the top's own registers alone. Times are in ps and capacitance in fF. The mean, the
-early and late arrival at the reference register, in ps:"""
+an input's -max delay is its budget plus that register's late clock arrival and its -min delay the
+budget plus the early arrival, and an output's delays are their budgets less the same arrivals, at the
+file's corner. The delays so count from the clock port, and the files need neither the procedures nor
+a built tree. For the tile the arrivals are measured on its own extracted database. For the block they
+are measured flat, with the top's netlist and SPEF and each tile's interface netlist and SPEF (its clock
+network, scan enable and port paths), so the mean counts every flop, the tiles' included; signoff times
+the block with the tiles as views and takes the mean over the top's own registers alone. Timing either
+level with a standalone file gives the same port slacks as with the working file, within 0.05 ps
+(sdc-check). Times are in ps and capacitance in fF. The mean, and the early and late arrival at the
+reference register, in ps:"""
 
 
 def manifest(args):
