@@ -136,7 +136,7 @@ The hand-off was made from these databases (sha256, first 12 digits):
    * - signoff run of ``sinopia_sdm``
      - PASS
    * - commit of the hand-off
-     - 448897c6a728
+     - c5f7bb18feed
 
 .. end generated views
 
