@@ -1,0 +1,126 @@
+Release notes
+=============
+
+This release of Sinopia-SDM hands the block ``sinopia_sdm`` and its tile
+``sdm_tile`` to chip integration. It is made from the top's fifth pass on the
+tile after its timing ECO (run records "Top, fifth pass (control section's
+clock tree)" and "Tile clock tree, hand-built top"), and it will be made
+again from the final ``make signoff`` run. The block is not signed off, since
+one of the project's own checks misses (see Open items).
+
+Contents
+--------
+
+``make handoff`` writes the release into ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Files
+   * - ``sinopia_sdm``
+     - LEF abstract, GDS, netlist, SPEF at SS, TT and FF, Liberty at SS, TT
+       and FF, standalone SDC of the functional and the shift mode at each
+       corner, and the check of its Liberty against flat timing
+   * - ``sdm_tile``
+     - LEF abstract, GDS, netlist, SPEF and Liberty at SS, TT and FF, and
+       standalone SDC of both modes at each corner
+
+``MANIFEST`` gives each file's sha256, corner and source databases, the
+commit and the verdict of each level's signoff run. The Integration document
+describes the pins, clocking, port budgets, power, reset and scan.
+
+.. begin generated views
+
+The hand-off was made from these databases (sha256, first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Source
+     - sha256 or verdict
+   * - ``build/sdm_tile/final.def``
+     - 2779d76f8f8a
+   * - ``build/sdm_tile/final.odb``
+     - 59c7820e3b84
+   * - ``build/sdm_tile/views/sdm_tile.gds``
+     - 457778454a05
+   * - ``build/sdm_tile/views/sdm_tile.spef``
+     - 933af9daa912
+   * - ``build/sdm_tile/views/sdm_tile.v``
+     - 6886323781c4
+   * - ``build/sinopia_sdm/final.def``
+     - 2603709c11c7
+   * - ``build/sinopia_sdm/final.odb``
+     - 963f5e931045
+   * - ``build/sinopia_sdm/final.v``
+     - 614fdbe5496e
+   * - signoff run of ``sdm_tile``
+     - PASS
+   * - signoff run of ``sinopia_sdm``
+     - PASS
+   * - commit of the hand-off
+     - c5f7bb18feed
+
+.. end generated views
+
+Figures
+-------
+
+.. begin generated targets
+
+Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Target
+     - Limit
+     - Measured
+   * - Clock, SS 0.63 V 100 C
+     - 941 ps
+     - setup +37.5 ps, hold +4.0 ps at FF (top, tiles as views); tile +0.5 / +7.3 ps
+   * - Insertion delay to any flop
+     - 595 ps at SS
+     - 583.2 ps at SS, 449.3 ps at FF (flat)
+   * - Skew overall
+     - 100 ps
+     - 65.0 ps at SS, 62.2 ps at FF (flat)
+   * - Insertion and skew in a tile
+     - 350 ps, 80 ps
+     - 171.6 ps, 36.1 ps at SS
+   * - Decision output
+     - 612 ps after the mean
+     - setup slack 166.7 ps at SS (flat)
+   * - Static IR drop per rail
+     - 3%, 1.5% a level
+     - tile 0.78%, top 0.83%
+   * - Throughput
+     - 16 symbols per cycle
+     - 16
+   * - Tile views against flat timing
+     - 10 ps at every tile port
+     - misses at 30 items (own check)
+   * - Signoff
+     - SIGNOFF PASS at every level
+     - tile PASS, top PASS
+
+.. end generated targets
+
+Open items
+----------
+
+- The tile's views against flat timing miss at 30 items on the fifth pass, by
+  up to 34.7 ps at the partial-sum pins, 47.6 ps at the hold of ``ctl_valid``
+  and 26.8 ps at ``ld_in_valid`` of tile 0. The views are the pessimistic
+  side, and this keeps the block from sign-off.
+- The SRAM has no layout and a typical timing view only, so its cells are
+  empty in the GDS and its timing, power and IR drop figures are estimates.
+- The block's own views are held to no figure against flat timing, and their
+  agreement is stated in the Integration document, section Timing views. In
+  shift mode they are pessimistic at the hold of lane 0's symbol inputs.
+- ``make signoff`` has not yet run end to end from a clean checkout. This
+  release will be replaced by the one made from that run.
