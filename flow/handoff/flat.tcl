@@ -27,6 +27,11 @@ foreach tile $tiles {
 }
 puts "parasitics: [expr {[clock seconds] - $start}] s"
 
+# clock gates released ahead of the constraints, as in the own flat sessions
+if {$mode eq "shift"} {
+  puts "clock gates released: [release_clock_gates]"
+}
+
 set ::clock_tree_built 1
 read_sdc $sdc
 write_port_table $out.ports
