@@ -12,4 +12,5 @@ with per-class gain and noise estimation, on ASAP7.
    datapath
    plan
    integration
+   release
    design_review

@@ -26,94 +26,57 @@ pass; the whole column is in `runs/sinopia_sdm_pass5_route.png`.
 
 ## Status
 
-The design is not signed off, since the project's own model-against-flat
-check still misses. The tile with the hand-built clock tree and its timing
-ECO (flow of commit ca56a7f) is routed, extracted and streamed to GDS with
-its hand-off views, and its whole `signoff run` ends in SIGNOFF PASS (26
-checks passed). The top's fifth pass (fourth pass's placement; from the
-clock tree onward the flow of commit eb6a647, whose control section's tree
-is built by hand as the tile's is, on that tile's views) routed clean, was
-extracted and streamed to GDS, and its whole `signoff run` ends in SIGNOFF
-PASS (29 checks passed). Its own checks pass
-for insertion delay (583.2 ps at SS against 595), skew, flat timing across
-the hierarchy in all six sessions, cells and scan shift; the tile views'
-agreement with flat timing misses at 30 items. Every miss is listed in
-`signoff/pending` and below. Figures come from the runs recorded in
-`runs/`: the top's in `runs/top_fifth_pass.rst` (earlier passes in
-`runs/top_fourth_pass.rst` and `runs/top_third_pass.rst`), the tile's in
-`runs/tile_clock_tree.rst`.
+The design is not yet signed off: sign-off is one `make signoff` from a clean
+checkout that gives SIGNOFF PASS at both levels with every own check passing,
+and that run is in progress (`runs/clean_signoff.rst`). Its tile has been
+rebuilt from synthesis through extraction at commit 3ee8e93 and is identical,
+database for database, to the signed-off tile below; the tile's signoff run,
+the whole top, its signoff run and the own checks have not yet run in it.
+
+The figures below are from the signed-off tile (flow of commit ca56a7f; whole
+`signoff run` SIGNOFF PASS, 26 checks) and the top's fifth pass (flow of
+commit eb6a647 from the clock tree on, on that tile's views; whole `signoff
+run` SIGNOFF PASS, 29 checks), with the own checks of commit c4e8217. Their
+records are `runs/tile_clock_tree.rst`, `runs/top_fifth_pass.rst` and
+`runs/model_views.rst`; earlier passes are in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 941 ps | tile of commit d85387f, routed and extracted (signoff): setup +2.6 ps, hold +2.8 ps at FF | `runs/tile_route.rst` |
-| | | tile with the hand-built tree after its timing ECO (signoff): setup +0.5 ps, hold +7.3 ps at FF | `runs/tile_clock_tree.rst` |
-| | | top, third pass, routed and extracted (signoff, tiles by their views): setup +32.2 ps, hold +2.9 ps at FF; flat: setup -0.4 ps, hold +1.8 ps | `runs/top_third_pass.rst` |
-| | | top, fourth pass (signoff, tiles by their views): setup +13.3 ps, hold +3.1 ps at FF; flat: setup +5.0 ps at SS, hold -12.1 ps at FF | `runs/top_fourth_pass.rst` |
-| | | top, fifth pass (signoff, tiles by their views): setup +37.5 ps, hold +4.0 ps at FF; flat: setup +4.9 ps at SS, hold +4.0 ps at FF, all six sessions pass | `runs/top_fifth_pass.rst` |
+| Clock at SS 0.63 V 100 C, hold at FF | 941 ps, uncertainty 28 / 8 ps | tile: setup +0.5 ps, hold +7.3 ps; top, tiles by their views: setup +37.5 ps, hold +4.0 ps (signoff) | tile ca56a7f, top fifth pass |
+| Flat timing across the hierarchy | every mode at SS, TT and FF | func: setup +4.9 ps at SS, hold +4.0 ps at FF; shift: hold +18.9 / +13.8 / +4.0 ps at SS / TT / FF, every register timed | top fifth pass, checks c4e8217 |
+| Tile views against flat timing | 10 ps at every tile port | worst 6.7 ps, every pin timed in both sessions, both modes, SS, TT and FF | top fifth pass, checks c4e8217 |
+| Port budgets | symbols 425 ps in, LLRs 375 ps out, decisions 612 ps out | pass (signoff); decision port 166.7 ps setup slack at SS (flat) | top fifth pass |
+| Insertion delay | 350 ps in a tile, 595 ps to any flop | tile 151.2 to 187.2 ps; 583.2 ps at SS to any flop (control section up to 579.0) | tile ca56a7f, top fifth pass |
+| Skew | 80 ps in a tile, 100 ps overall | tile 36.1 ps; overall 65.0 ps at SS, 62.2 ps at FF | tile ca56a7f, top fifth pass |
 | Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | bench, `runs/verification.rst` |
-| Latency | at most 8 to decisions, 14 to LLRs | 7 and 13, checked in every bench cycle | bench |
-| Tile cells | ceiling 54,000 (estimate 27,000) | 44,928 after synthesis, 52,923 routed (52,527 with the hand-built tree, 53,751 after its timing ECO) | `runs/tile_route.rst` |
-| Control cells | ceiling 34,000 (estimate 17,000) | 20,195 after synthesis | `runs/top_place.rst` |
+| Latency | at most 8 cycles to decisions, 14 to LLRs | 7 and 13, checked in every bench cycle | bench |
+| Tile outline | twice as wide as tall, 58% at start, at most 10,950 um2 | 147.96 x 73.98 um (10,946 um2), 58.0% at start, 66.9% routed | tile ca56a7f |
+| Block outline | channels at most 10 um, at most 207,600 um2 | 161.08 x 1,288.44 um (207,542 um2), channels 3.78 um | top fifth pass |
+| Routing layers | tile M1 to M5, block to M7 | as limited; routing, DRC and LVS pass at both levels (signoff) | tile ca56a7f, top fifth pass |
+| SLVT share | at most 35% at each level | tile 19.8%, top 8.4% of its own cells | tile ca56a7f, top fifth pass |
+| Size | planned 27,000 a tile and 17,000 in control; signoff holds synthesis to 1.5 times the limits' cells | tile 44,928 synthesized, 53,751 routed; control 20,177 synthesized | tile ca56a7f, top fifth pass |
 | CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | `runs/tile_candidates.rst` |
-| SLVT share | at most 35% at each level | tile 19.8% (hand-built tree and timing ECO), top 8.4% of its own cells, both routed (`make cell-check`, fifth pass) | `runs/top_fifth_pass.rst` |
-| Tile outline | twice as wide as tall, 58% at start | 147.96 x 73.98 um, 58.0% at start, 66.9% routed (hand-built tree and timing ECO) | `runs/tile_clock_tree.rst` |
-| Channels | at most 10 um | 3.78 um (die 161.08 x 1288.44 um) | `runs/top_place.rst` |
-| Coverage | 90% of lines and branches | 99.56% and 98.87% | `runs/verification.rst` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `runs/verification.rst` |
-| Tile insertion delay and skew at SS | 350 ps, 80 ps | 232-269 ps (mean 251), 40.8 ps (signoff); with the hand-built tree and timing ECO 151.2-187.2 ps (mean 171.1), 36.1 ps (flow's report) | `runs/tile_route.rst`, `runs/tile_clock_tree.rst` |
-| Insertion delay to any flop | 595 ps | 583.2 ps at SS (tile flops; control section up to 579.0), 449.3 ps at FF (flat, extracted, fifth pass) | `runs/top_fifth_pass.rst` |
-| Skew overall | 100 ps | 65.0 ps at SS, 62.2 ps at FF (flat, extracted); decision registers 7.8 to 19.4 ps before the mean at SS (fifth pass) | `runs/top_fifth_pass.rst` |
-| Tile IR drop | 1.5% (block's share of 3%) | 0.49% | `runs/tile_route.rst` |
-| Tile DRC, LVS, routing | no error | pass | `runs/tile_route.rst` |
-| Tile signoff | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (hand-built tree and timing ECO, flow of commit ca56a7f); power 19.2 mW, IR drop 0.49% | `runs/tile_clock_tree.rst` |
-| Top DRC, LVS, IR drop | see the limits files | drc pass (439 of 2,193 windows, signoff's draw); lvs pass; IR drop 0.83% (5.8 mV) on VDD, 0.74% on VSS, counting each SRAM at 8.84 mW (fifth pass) | `runs/top_fifth_pass.rst` |
-| Top signoff | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (fifth pass); power 332.6 mW, clock slew 35.9 ps at TT. The fourth pass's whole run passed 28 checks and failed levels, judged while the tile's own run was unfinished; the third pass's was SIGNOFF PASS (29 checks) | `runs/top_fifth_pass.rst` |
+| Static IR drop | 3% per rail, 1.5% a level, each SRAM at 3 mW | tile 0.49%; top 0.83% on VDD, 0.74% on VSS (each SRAM counted at 8.84 mW) | tile ca56a7f, top fifth pass |
+| Power | none | 332.6 mW for the block, 19.2 mW a tile (signoff) | top fifth pass |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.56% and 98.87%; 29 of 30, 18 of 20 | `runs/verification.rst` |
+| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (26), top PASS (29) on hand-run passes; the clean run is in progress | `runs/clean_signoff.rst` |
 
 ### Open items
 
-- Model against flat timing at the tile pins: 30 items over 10 ps on the
-  fifth pass (51 on the fourth). The port budgets' reference now agrees
-  (556.0 ps with the tiles as views, 560.6 flat, at func SS), so the
-  `sym_`, `dec_`, `llr_` and `scan_` pins agree within 6.6 ps in func mode.
-  The views themselves are pessimistic by up to 34.7 ps at `ps_in` and
-  `ps_out` (1,564 pins at func SS), 47.6 ps at `ctl_valid` hold and 26.8 ps
-  at `ld_in_valid` of tile 0; in shift mode `dec_` and `llr_` differ by up
-  to 10.8 ps at SS and some checks exist in only one session
-  (`runs/top_fifth_pass.rst`, `runs/checks.rst`).
-- 735 of the control section's 4,115 registers are placed outside it, in
-  the strips and the channel over tile 0. A region and soft channel
-  blockages were tried at placement and dropped (`runs/top_fourth_pass.rst`).
+- `make signoff` from a clean checkout has built the tile to its views
+  (commit 3ee8e93, and the same build resumed at later commits); the tile's
+  signoff run, the whole top, its signoff run, the own checks and the
+  hand-off views remain (`runs/clean_signoff.rst`).
+- Control section placement: registers outside the section
+  (`runs/top_control_placement.rst`).
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
 - Figures through the SRAM pins rest on its typical-only timing view and are
   estimates. Signoff counts each SRAM at its Liberty view's 5.84 mW plus the
   3 mW of the limits file, more than the 3 mW of the specification.
-- Repeated script lines: the ordering of flops into chains
-  (`flow/lib/scan.tcl`, `flow/sinopia_sdm/scan.tcl`), the west strip's
-  M3 closure (`flow/sinopia_sdm/place.tcl`, `flow/sinopia_sdm/groute.tcl`),
-  the removal of the root buffer below a resized clock gate
-  (`flow/sdm_tile/cts.tcl`, `flow/sinopia_sdm/cts.tcl`; the top's version
-  also takes it out below its register roots) and the locking of
-  placed cells around an ECO's legalization (`flow/sdm_tile/eco.tcl`,
-  `flow/sdm_tile/timing_eco.tcl`) should each become one procedure. Each
-  sits in a stage's inputs, so the change waits for the next rebuild of
-  that stage.
-- `make signoff` has not run end to end from a clean checkout. It takes
-  about seven hours here (the tile's and the top's detailed routes alone take
-  1 to 3 hours each). Every stage of both levels now reruns only when the
-  content of its inputs changes, so a `make signoff` in a fresh checkout of
-  the same commit, with the same build folder, goes on from the last
-  finished stage. One started from a clean checkout of commit eb6a647 at
-  low priority beside the fifth pass, stopped once to free memory and
-  resumed at the stage where it stopped, has built the tile through its
-  detailed route: every stage's hash equals that of the signed-off tile's
-  build, and the routed tile database is identical to it, byte for byte.
-  The rest (the tile's ECO stages, views and signoff run, the whole top,
-  its signoff run and the own checks) has not run from that checkout.
-- The top's fifth pass reused the fourth pass's synthesis and placement,
-  which were made on the views of the tile before its timing ECO; a rebuild
-  from commit eb6a647 synthesizes and places on the ECO'd tile's views.
+- The block's own views (`make handoff`) are measured against flat timing
+  and held to no figure (`doc/integration.rst`, Timing views).
 
 ## Use
 
@@ -134,7 +97,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make scan-check` | shift simulation through every scan chain of the tile and the top |
 | `make xcheck` | four-state Icarus run: no output unknown after reset |
 | `make checks` | flat timing across the hierarchy, model against flat timing at the tile ports, clock tree, cell share and utilization |
-| `make signoff` | every level to GDS, both `signoff run`s and the checks above |
+| `make signoff` | every level to GDS, both `signoff run`s, the checks above and the hand-off views; each stage and signoff run reruns only when the content of its inputs changes |
+| `make handoff` | the hand-off views of both levels from the signed-off databases, with their manifest, in `build/handoff`; `make handoff-doc` regenerates the tables of the integration and release notes from them |
 
 `build/` may be a link to a folder elsewhere; it is not part of the repository.
 
