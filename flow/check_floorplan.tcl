@@ -276,8 +276,14 @@ for {set k 0} {$k < 8} {incr k} {
 verdict [expr {[llength $broken] == 0 && $chained == $flops}] "scan chains" \
   "lengths $lengths, $chained of $flops scan flops chained; [join $broken {, }]"
 
-set enabled [llength [lsearch -all -index 0 [buffered_sinks [[$block findBTerm scan_en] getNet]] SE]]
-verdict [expr {$enabled >= $flops}] "scan enable" "$enabled SE pins on scan_en for $flops scan flops"
+# the clock gates' test enables hang on scan_en too, so only the scan flops' own pins count
+set enabled {}
+foreach sink [lsearch -all -inline -index 0 [buffered_sinks [[$block findBTerm scan_en] getNet]] SE] {
+  set inst [lindex $sink 1]
+  if {[string match SDF* [[$inst getMaster] getName]]} { lappend enabled [$inst getName] }
+}
+set enabled [llength [lsort -unique $enabled]]
+verdict [expr {$enabled == $flops}] "scan enable" "$enabled of $flops scan flops with SE on scan_en"
 
 set plain 0
 foreach inst [$block getInsts] {

@@ -233,8 +233,17 @@ passed:
 
 Up to 48 flops could lose their scan enable and still pass this item. The
 scan shift check fails on the same fault (above), so it is covered by
-``make signoff``, but not in CI. The item should count the ``SE`` pins of
-scan flops alone and ask for exactly one per flop. It has not been changed.
+``make signoff``, but not in CI. The item now counts the scan flops whose
+own ``SE`` pin is on ``scan_en`` and asks for every one. On the same bad
+database it fails, and on the signed-off tile's placed database it passes:
+
+::
+
+  FAIL  scan enable            4663 of 4664 scan flops with SE on scan_en
+  floorplan check: 1 failed
+
+  ok    scan enable            4664 of 4664 scan flops with SE on scan_en
+  floorplan check: passed
 
 Routed top
 ----------
