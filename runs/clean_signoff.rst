@@ -58,15 +58,21 @@ Where it stands
      - 3ee8e93, views and GDS again at a6d3dd4
      - 12 min
      - 
-   * - tile signoff run
+   * - tile signoff run (``-j 8``, ``--record``)
      - a6d3dd4
-     - running
-     - 
+     - 28 min
+     - SIGNOFF PASS, 27 checks passed: setup +0.49 ps at SS, hold +7.3 ps
+       at FF, power 19.2 mW, IR drop within limit, die 10,946 um2 against
+       the goal of 10,950; recorded figures equal the signed-off tile's
    * - top synthesis
      - a6d3dd4
+     - 10 min
+     - 
+   * - top floorplan, placement
+     - a6d3dd4
      - running
      - 
-   * - top floorplan to GDS, top signoff run, own checks, hand-off
+   * - top tree to GDS, top signoff run, own checks, hand-off
      - 
      - not run
      - 
@@ -89,6 +95,15 @@ run is repeated only when what it reads changes and counts as done only
 after SIGNOFF PASS (d79af49). The second clone (a6d3dd4) reused every tile
 stage by its hashes and wrote the views and the GDS again, since their rules
 still went by dates then; commit b17e915 keys them on content too.
+
+The tile's signoff run, from the signoff log:
+
+::
+
+  PASS  slack        30 of 30 items passed, 148 s
+  PASS  drc          3 of 3 items passed, 1040 s
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS sdm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 Not yet run
 -----------

@@ -29,9 +29,10 @@ pass; the whole column is in `runs/sinopia_sdm_pass5_route.png`.
 The design is not yet signed off: sign-off is one `make signoff` from a clean
 checkout that gives SIGNOFF PASS at both levels with every own check passing,
 and that run is in progress (`runs/clean_signoff.rst`). Its tile has been
-rebuilt from synthesis through extraction at commit 3ee8e93 and is identical,
-database for database, to the signed-off tile below; the tile's signoff run,
-the whole top, its signoff run and the own checks have not yet run in it.
+rebuilt from synthesis through extraction at commit 3ee8e93, identical,
+database for database, to the signed-off tile below, and its signoff run in
+that build (commit a6d3dd4) ends in SIGNOFF PASS with 27 checks passed; the
+whole top, its signoff run and the own checks have not yet run in it.
 
 The figures below are from the signed-off tile (flow of commit ca56a7f; whole
 `signoff run` SIGNOFF PASS, 26 checks) and the top's fifth pass (flow of
@@ -59,14 +60,14 @@ records are `runs/tile_clock_tree.rst`, `runs/top_fifth_pass.rst` and
 | Static IR drop | 3% per rail, 1.5% a level, each SRAM at 3 mW | tile 0.49%; top 0.83% on VDD, 0.74% on VSS (each SRAM counted at 8.84 mW) | tile ca56a7f, top fifth pass |
 | Power | none | 332.6 mW for the block, 19.2 mW a tile (signoff) | top fifth pass |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.56% and 98.87%; 29 of 30, 18 of 20 | `runs/verification.rst` |
-| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (26), top PASS (29) on hand-run passes; the clean run is in progress | `runs/clean_signoff.rst` |
+| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27) in the clean run; top PASS (29) on the fifth pass, not yet in the clean run | `runs/clean_signoff.rst` |
 
 ### Open items
 
-- `make signoff` from a clean checkout has built the tile to its views
-  (commit 3ee8e93, and the same build resumed at later commits); the tile's
-  signoff run, the whole top, its signoff run, the own checks and the
-  hand-off views remain (`runs/clean_signoff.rst`).
+- `make signoff` from a clean checkout has built the tile and passed its
+  signoff run (commits 3ee8e93 and a6d3dd4); the whole top, its signoff
+  run, the own checks and the hand-off views remain
+  (`runs/clean_signoff.rst`).
 - Control section placement: registers outside the section
   (`runs/top_control_placement.rst`).
 - Mutants: three survivors that no port can show (see
