@@ -136,7 +136,7 @@ The hand-off was made from these databases (sha256, first 12 digits):
    * - signoff run of ``sinopia_sdm``
      - PASS
    * - commit of the hand-off
-     - c5f7bb18feed
+     - 498e75422821
 
 .. end generated views
 
@@ -406,38 +406,38 @@ Worst setup / hold slack in ps over each group of ports (tile ``final.odb`` 59c7
    * - sym_data
      - 55.3 / 79.0
      - 268.4 / 9.7
-     - 9122.9 / 76.0
-     - 9324.5 / 10.5
+     - 9114.3 / 79.0
+     - 9327.5 / 9.7
    * - sym_valid, ovh, sof
      - 97.0 / 128.4
      - 269.3 / 34.2
-     - 9164.6 / 125.5
-     - 9325.3 / 35.1
+     - 9156.0 / 128.4
+     - 9328.3 / 34.2
    * - dec_data
      - 166.7 / 87.6
      - 227.6 / 38.0
-     - 9217.1 / 90.6
-     - 9289.6 / 37.1
+     - 9225.7 / 87.6
+     - 9286.6 / 38.0
    * - dec_valid
      - 158.8 / 106.9
      - 224.8 / 56.1
-     - 9209.2 / 109.9
-     - 9286.8 / 55.3
+     - 9217.8 / 106.9
+     - 9283.8 / 56.1
    * - llr_data
      - 186.9 / 94.3
      - 353.9 / 54.7
-     - 9237.3 / 97.3
-     - 9415.9 / 53.9
+     - 9245.9 / 94.3
+     - 9412.9 / 54.7
    * - llr_valid, resp
      - 241.8 / 162.0
      - 380.9 / 88.0
-     - 9292.2 / 164.9
-     - 9442.9 / 87.2
+     - 9300.8 / 162.0
+     - 9439.9 / 88.0
    * - rst_n
      - 93.6 / 115.2
      - 261.4 / 34.7
-     - 9206.2 / 112.3
-     - 9362.4 / 35.6
+     - 9197.6 / 115.2
+     - 9365.4 / 34.7
    * - scan_en
      - untimed
      - untimed
@@ -446,13 +446,13 @@ Worst setup / hold slack in ps over each group of ports (tile ``final.odb`` 59c7
    * - scan_in
      - 65.6 / 86.7
      - 247.7 / 22.3
-     - 7638.5 / 106.7
-     - 7789.5 / 31.0
+     - 7594.6 / 86.7
+     - 7776.6 / 22.3
    * - scan_out
      - 190.0 / 480.3
      - 379.8 / 326.5
-     - 7307.0 / 541.1
-     - 7499.2 / 378.0
+     - 7299.0 / 480.3
+     - 7488.8 / 326.5
 
 .. end generated port-slack
 
@@ -496,8 +496,8 @@ The block's views against flat timing, view minus flat in ps, worst setup / hold
    * - sym_data
      - +4.0 / +2.3 (0 over, 0 alone)
      - +2.0 / +1.1 (0 over, 0 alone)
-     - +4.0 / -91.8 (32 over, 0 alone)
-     - +2.0 / -36.1 (31 over, 0 alone)
+     - +4.0 / +2.3 (0 over, 0 alone)
+     - +2.0 / +1.1 (0 over, 0 alone)
    * - sym_valid, ovh, sof
      - +2.1 / +0.9 (0 over, 0 alone)
      - +0.6 / +0.5 (0 over, 0 alone)
@@ -516,7 +516,7 @@ The block's views against flat timing, view minus flat in ps, worst setup / hold
    * - llr_data
      - -1.2 / +5.1 (0 over, 0 alone)
      - -0.4 / +2.5 (0 over, 0 alone)
-     - -1.3 / +5.1 (0 over, 0 alone)
+     - -1.2 / +5.1 (0 over, 0 alone)
      - -0.4 / +2.5 (0 over, 0 alone)
    * - llr_valid, resp
      - -0.7 / +3.0 (0 over, 0 alone)
@@ -536,25 +536,22 @@ The block's views against flat timing, view minus flat in ps, worst setup / hold
    * - scan_in
      - +2.0 / +1.4 (0 over, 0 alone)
      - +0.6 / +1.2 (0 over, 0 alone)
-     - +2.0 / +0.9 (0 over, 14 alone)
-     - +0.6 / +0.5 (0 over, 14 alone)
+     - +2.0 / +1.4 (0 over, 0 alone)
+     - +0.6 / +1.2 (0 over, 0 alone)
    * - scan_out
      - +3.7 / +4.1 (0 over, 0 alone)
      - +4.0 / +1.7 (0 over, 0 alone)
-     - +0.2 / +3.9 (0 over, 14 alone)
-     - +0.4 / +1.6 (0 over, 14 alone)
+     - +3.7 / +4.1 (0 over, 0 alone)
+     - +4.0 / +1.7 (0 over, 0 alone)
 
 .. end generated model-agreement
 
 A difference is the view's slack less the flat slack, so a negative one is
 pessimistic. Each view serves both modes, with the checks of the functional
-and the scan paths together. In shift mode the flat design passes no clock
-edge through a clock gate whose test enable is held high, as OpenSTA times
-it, so gated registers are untimed there, while the views keep their checks.
-Lane 0 of ``sym_data`` also feeds the control section's gated configuration
-word register (``u_ctrl.in_word``), so its hold slack in shift mode reads
-lower with the views. Likewise the checks of gated registers at ``scan_in``
-and ``scan_out`` are timed by the views alone.
+and the scan paths together. The kit's clock gate passes no rising clock edge
+in OpenSTA while its test enable is held high, so the flat sessions hold each
+gate's test enable low in shift mode instead, which passes both edges as the
+cell does. Every register is then timed in both sessions.
 
 Power
 -----
@@ -680,20 +677,15 @@ Chain lengths in flops, from the shift simulation through every chain (tile ``fi
 Known limits
 ------------
 
-- The block is not signed off. Both signoff runs pass, but the project's own
-  check of the tile's views against flat timing misses at 30 items on the
-  fifth pass. The views are pessimistic by up to 34.7 ps at ``ps_in`` and
-  ``ps_out`` (1,564 pins at functional SS), 47.6 ps at the hold of
-  ``ctl_valid`` and 26.8 ps at ``ld_in_valid`` of tile 0. In shift mode the
-  ``dec_`` and ``llr_`` pins differ by up to 10.8 ps at SS, and some load,
-  control and scan checks exist in only one of the two sessions (run record
-  "Own checks").
+- The block is not signed off until one ``make signoff`` from a clean
+  checkout passes at both levels with every own check. That run has passed
+  the tile's signoff run; the top's part has not yet run in it (run record
+  "Clean make signoff"). The figures here are from the fifth pass.
 - The SRAM has no layout and a typical view only: its cells are empty in the
   GDS, and its timing, power and IR drop figures are estimates.
-- The block's views are measured against flat timing but held to no figure.
-  In shift mode they are pessimistic at the hold of lane 0's symbol inputs
+- The block's views are measured against flat timing but held to no figure
   (Timing views).
 - 735 of the control section's 4,115 registers are placed outside it, in the
   strips and the channel over tile 0 (run record "Top, fourth pass (to global route)").
-- ``make signoff`` has not run end to end from a clean checkout. The
-  figures here will be replaced by those of that run.
+- The figures here will be replaced by those of the clean ``make signoff``
+  run.

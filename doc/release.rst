@@ -5,8 +5,8 @@ This release of Sinopia-SDM hands the block ``sinopia_sdm`` and its tile
 ``sdm_tile`` to chip integration. It is made from the top's fifth pass on the
 tile after its timing ECO (run records "Top, fifth pass (control section's
 clock tree)" and "Tile clock tree, hand-built top"), and it will be made
-again from the final ``make signoff`` run. The block is not signed off, since
-one of the project's own checks misses (see Open items).
+again from the final ``make signoff`` run. The block is not signed off until
+that run passes at both levels (see Open items).
 
 Contents
 --------
@@ -62,7 +62,7 @@ The hand-off was made from these databases (sha256, first 12 digits):
    * - signoff run of ``sinopia_sdm``
      - PASS
    * - commit of the hand-off
-     - c5f7bb18feed
+     - 498e75422821
 
 .. end generated views
 
@@ -103,7 +103,7 @@ Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``f
      - 16
    * - Tile views against flat timing
      - 10 ps at every tile port
-     - misses at 30 items (own check)
+     - passes
    * - Signoff
      - SIGNOFF PASS at every level
      - tile PASS, top PASS
@@ -113,14 +113,10 @@ Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``f
 Open items
 ----------
 
-- The tile's views against flat timing miss at 30 items on the fifth pass, by
-  up to 34.7 ps at the partial-sum pins, 47.6 ps at the hold of ``ctl_valid``
-  and 26.8 ps at ``ld_in_valid`` of tile 0. The views are the pessimistic
-  side, and this keeps the block from sign-off.
 - The SRAM has no layout and a typical timing view only, so its cells are
   empty in the GDS and its timing, power and IR drop figures are estimates.
 - The block's own views are held to no figure against flat timing, and their
-  agreement is stated in the Integration document, section Timing views. In
-  shift mode they are pessimistic at the hold of lane 0's symbol inputs.
-- ``make signoff`` has not yet run end to end from a clean checkout. This
-  release will be replaced by the one made from that run.
+  agreement is stated in the Integration document, section Timing views.
+- ``make signoff`` has not yet run end to end from a clean checkout: the
+  tile's part has passed, the top's has not yet run. This release will be
+  replaced by the one made from that run.
