@@ -70,9 +70,24 @@ Where it stands
      - 
    * - top floorplan, placement
      - a6d3dd4
-     - running
+     - 9 min
+     - 21,817 cells, 3,298 um2; setup -12.2 ps (ideal clocks); chain heads
+       of 524 and 525 flops
+   * - top clock tree
+     - a6d3dd4
+     - 5 min
+     - 5,052 hold buffers; top registers at 571.9 / 613.1 / 636.5 ps (min /
+       mean / max, SS, on global-route parasitics), tile pins 454.9 to 460.1
+   * - top global route and repair
+     - a6d3dd4
+     - 11 min
+     - overflow 0; setup -11.4 / +18.7 ps, hold +1.1 / +14.7 ps before /
+       after repair; 691 hold buffers
+   * - top detailed route
+     - a6d3dd4
+     - started, stopped at the session's end
      - 
-   * - top tree to GDS, top signoff run, own checks, hand-off
+   * - top ECO, final, GDS, top signoff run, own checks, hand-off
      - 
      - not run
      - 
@@ -108,8 +123,9 @@ The tile's signoff run, from the signoff log:
 Not yet run
 -----------
 
-The top from floorplan to GDS, the top's signoff run, the own checks (scan
+The top's detailed route (about two hours at 11 threads) and everything
+after it: extraction, GDS, the top's signoff run, the own checks (scan
 shift, four-state, flat timing in six sessions, model against flat, clock
-tree, cells and SLVT) and ``make handoff``. The top's placement changes with
-the control section's placement, so the next clone places the top again on
-the signed-off tile's views.
+tree, cells and SLVT) and ``make handoff``. The next clone goes on from the
+top's global route, or places the top again if the control section's
+placement changes.
