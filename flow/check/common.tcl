@@ -17,6 +17,29 @@ proc read_corner_libraries {corner} {
   }
 }
 
+# the top with every tile by the netlist and SPEF given, the sram by its only view, which is typical;
+# in shift mode the clock gates are released ahead of the constraints (release_clock_gates). returns the tiles
+proc read_flat_design {corner mode top_netlist top_spef tile_netlist tile_spef} {
+  set start [clock seconds]
+  read_corner_libraries $corner
+  read_liberty $::asap7_dir/lib/NLDM/fakeregfile_64x64.lib
+  read_verilog $tile_netlist
+  read_verilog $top_netlist
+  link_design sinopia_sdm
+  check_black_boxes
+  set tiles [tile_instances]
+  puts "linked: [sta::network_leaf_instance_count] leaf cells, [expr {[clock seconds] - $start}] s"
+  read_spef $top_spef
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $tile_spef
+  }
+  puts "parasitics: [expr {[clock seconds] - $start}] s"
+  if {$mode eq "shift"} {
+    puts "clock gates released: [release_clock_gates]"
+  }
+  return $tiles
+}
+
 # every leaf cell must have a timing view, except taps, fill and decaps
 proc check_black_boxes {} {
   set missing {}

@@ -11,28 +11,8 @@ set sdc [input_file CHECK_SDC]
 puts "session: flat, $mode, $corner"
 set start [clock seconds]
 
-# kit cells of one corner and the sram's only view, which is typical
-read_corner_libraries $corner
-read_liberty $asap7_dir/lib/NLDM/fakeregfile_64x64.lib
-
 # no tile liberty is read, so every instance links to the tile's own netlist
-read_verilog $tile_netlist
-read_verilog $top_netlist
-link_design sinopia_sdm
-check_black_boxes
-set tiles [tile_instances]
-puts "linked: [sta::network_leaf_instance_count] leaf cells, [expr {[clock seconds] - $start}] s"
-
-read_spef $top_spef
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $tile_spef
-}
-puts "parasitics: [expr {[clock seconds] - $start}] s"
-
-# clock gates released ahead of the constraints, so that the port budgets' reference is chosen among all registers
-if {$mode eq "shift"} {
-  puts "clock gates released: [release_clock_gates]"
-}
+set tiles [read_flat_design $corner $mode $top_netlist $top_spef $tile_netlist $tile_spef]
 
 # clocks propagated, port budgets from the mean arrival at the registers
 set ::clock_tree_built 1

@@ -14,23 +14,7 @@ set start [clock seconds]
 
 # as in the flat check, but each tile by its interface netlist: the clock network to every flop, and
 # the paths between the registers and the tile pins that the block's ports reach
-read_corner_libraries $corner
-read_liberty $asap7_dir/lib/NLDM/fakeregfile_64x64.lib
-read_verilog $tile_netlist
-read_verilog $top_netlist
-link_design sinopia_sdm
-check_black_boxes
-set tiles [tile_instances]
-read_spef $top_spef
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $tile_spef
-}
-puts "parasitics: [expr {[clock seconds] - $start}] s"
-
-# clock gates released ahead of the constraints, as in the own flat sessions
-if {$mode eq "shift"} {
-  puts "clock gates released: [release_clock_gates]"
-}
+set tiles [read_flat_design $corner $mode $top_netlist $top_spef $tile_netlist $tile_spef]
 
 set ::clock_tree_built 1
 read_sdc $sdc
