@@ -25,15 +25,7 @@ foreach net [$block getNets] {
   }
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-set tile_west [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sdm_tile"} {
-    set tile_west [expr {min($tile_west, [lindex [$inst getLocation] 0] / double([$block getDbUnitsPerMicron]))}]
-  }
-}
-set_global_routing_region_adjustment [list 0 0 $tile_west [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]] \
-  -layer M3 -adjustment 1.0
+close_west_strip_m3
 global_route -resistance_aware -critical_nets_percentage 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_arrival $report "clock arrival on global-route parasitics"

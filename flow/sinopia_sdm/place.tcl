@@ -34,21 +34,8 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
-# long top nets belong on M6 and M7, which only a layer-aware global route shows;
 # the route is redone after repair rather than kept incremental (GRT-0228 there)
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-
-# the router would run the broadcast trees up the west strip on M3, at twice the
-# resistance of M5; M3 is closed there, so the long verticals climb and the port
-# buffers keep M2 and M4
-set tile_west [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sdm_tile"} {
-    set tile_west [expr {min($tile_west, [lindex [$inst getLocation] 0] / double([$block getDbUnitsPerMicron]))}]
-  }
-}
-set_global_routing_region_adjustment [list 0 0 $tile_west [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]] \
-  -layer M3 -adjustment 1.0
+close_west_strip_m3
 global_route -resistance_aware -critical_nets_percentage 10 -allow_congestion
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10

@@ -55,3 +55,21 @@ proc report_arrival {file title} {
   }
   close $out
 }
+
+# the router would run the broadcast trees up the west strip on M3, at twice the resistance of
+# M5: M3 is closed there, so the long verticals climb and the port buffers keep M2 and M4.
+# long top nets belong on M6 and M7, which only a layer-aware global route shows
+proc close_west_strip_m3 {} {
+  global min_routing_layer max_routing_layer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  set tile_west [[$block getDieArea] xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sdm_tile"} {
+      set tile_west [expr {min($tile_west, [lindex [$inst getLocation] 0])}]
+    }
+  }
+  set_global_routing_region_adjustment [list 0 0 [expr {$tile_west / double($dbu)}] [expr {[[$block getDieArea] yMax] / double($dbu)}]] \
+    -layer M3 -adjustment 1.0
+}
