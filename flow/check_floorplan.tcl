@@ -18,6 +18,41 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
+# top level: every register of the control section lies in the section, below tile 0
+if {[$block getName] eq "sinopia_sdm"} {
+  set section_top ""
+  set tiles 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sdm_tile"} continue
+    incr tiles
+    set y [[$inst getBBox] yMin]
+    if {$section_top eq "" || $y < $section_top} { set section_top $y }
+  }
+  verdict [expr {$tiles == 16}] "tiles" "$tiles tiles placed"
+  if {$tiles == 0} { set section_top [[$block getCoreArea] yMin] }
+  set core [$block getCoreArea]
+  set registers 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    incr registers
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] \
+        || [$box yMin] < [$core yMin] || [$box yMax] > $section_top} {
+      lappend outside [format "%s at (%.1f, %.1f)" [$inst getName] [um [$box xMin]] [um [$box yMin]]]
+    }
+  }
+  verdict [expr {$registers > 0 && [llength $outside] == 0}] "control registers" \
+    [format "%d registers, %d outside the control section (y below %.2f um): %s" \
+      $registers [llength $outside] [um $section_top] [join [lrange $outside 0 4] {, }]]
+  if {$failures} {
+    puts "floorplan check: $failures failed"
+    exit 1
+  }
+  puts "floorplan check: passed"
+  exit
+}
+
 # settings against the targets
 verdict [expr {$core_utilization == 0.58}] "setting utilization" "core_utilization $core_utilization, target 0.58"
 verdict [expr {$die_aspect == 2.0}] "setting aspect" "die_aspect $die_aspect, target 2"
