@@ -16,13 +16,72 @@ buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
 source $::env(FLOW_DIR)/sinopia_sdm/broadcast.tcl
 
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
-
-# control flops into the head of the eight chains, by location
+# control section as a region for global placement. a region keeps every cell outside its group
+# out of its area, so the group takes the whole section: with the registers alone, the section's
+# logic was pushed into the strips and placement stalled at an overflow of 0.66
 set tile0 ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sdm_tile" && [regexp {\[0\\?\]} [$inst getName]]} { set tile0 $inst }
 }
+set section_top [lindex [$tile0 getLocation] 1]
+set core [$block getCoreArea]
+
+# the group's placement sees neither the srams nor the region's shape, only its bounding box, so
+# the box stops short of the srams, whose gap and margins are left to their hold buffers. the west
+# strip below tile 0 stays with the strip's port buffers and trees
+set region_west [[$tile0 getBBox] xMin]
+set region_east [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set region_east [expr {min($region_east, [[$inst getBBox] xMin] - round(0.54 * [$block getDbUnitsPerMicron]))}]
+  }
+}
+set region [odb::dbRegion_create $block control_section]
+odb::dbBox_create $region $region_west [$core yMin] $region_east $section_top
+set group [odb::dbGroup_create $region control_section]
+
+# outside the group: the response multiplexer, which reads tile 0's llr pins, the ties of the tile
+# pins, and every port buffer but those of the section's inputs on the south edge
+set outside [dict create]
+foreach iterm [$tile0 getITerms] {
+  if {![string match llr_data* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+  foreach reader [[$iterm getNet] getITerms] {
+    if {[$reader getInst] ne $tile0} { dict set outside [$reader getInst] 1 }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getIoType] eq "INPUT" && [lindex [$bterm getFirstPinLocation] 2] < $section_top} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { dict set outside [$iterm getInst] 1 }
+  }
+}
+set padding [expr {round(2 * $asap7_site_width * [$block getDbUnitsPerMicron])}]
+set members 0
+set member_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isFixed] || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[string match TIE* [$master getName]] || [dict exists $outside $inst]} continue
+  $group addInst $inst
+  incr members
+  set member_area [expr {$member_area + double([$master getWidth] + $padding) * [$master getHeight]}]
+}
+
+# target density: the group's padded cells over 90% of the region
+set region_area [expr {double($region_east - $region_west) * ($section_top - [$core yMin])}]
+set density [expr {max(0.60, ceil(100.0 * $member_area / $region_area / 0.9) / 100.0)}]
+puts [format "place: %d cells in the control section's region (%.0f um2 with padding, %.0f um2), density %.2f" \
+  $members [expr {$member_area / 1e6}] [expr {$region_area / 1e6}] $density]
+
+global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven
+
+# the region serves global placement only, since the legalizer would keep the buffers that repair,
+# the tree and hold repair add, which join no group, out of it
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
+# control flops into the head of the eight chains, by location
 set chain_lengths [control_scan_stitch 8 2.16 $tile0]
 puts "place: scan chain heads of [join $chain_lengths {, }] flops"
 file mkdir $build/reports
