@@ -42,6 +42,7 @@ $(EARLY_VIEWS)/sdm_tile_%.lib.hash: $(TILE_BUILD)/place.odb FORCE
 	@mkdir -p $(EARLY_VIEWS)
 	$(call top_hash,$(TILE_BUILD)/place.odb $(TOP_FLOW)/timing_model.tcl flow/lib/asap7.tcl constraints/sdm_tile.func.sdc,corner $*)
 
+.PRECIOUS: $(EARLY_VIEWS)/sdm_tile_%.lib.hash
 $(EARLY_VIEWS)/sdm_tile_%.lib: $(EARLY_VIEWS)/sdm_tile_%.lib.hash
 	TILE_ODB=$(TILE_BUILD)/place.odb VIEWS=$(EARLY_VIEWS) CORNER=$(shell echo $* | tr a-z A-Z) $(TOP_OPENROAD) $(TOP_FLOW)/timing_model.tcl > $(TOP_BUILD)/logs/timing_model_$*.log
 
@@ -75,6 +76,11 @@ $(TOP_BUILD)/place.hash: $(TOP_BUILD)/floorplan.odb FORCE
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/logs/place.log
 	@grep "^place:" $(TOP_BUILD)/logs/place.log
+
+# the control section's registers in their area and the tiles placed, on the placed top
+.PHONY: top-check
+top-check: $(TOP_BUILD)/place.odb
+	CHECK_DB=$(TOP_BUILD)/place.odb openroad -no_init -exit flow/check_floorplan.tcl
 
 # clock trunk from the south port to every tile clock pin, timed at SS and FF
 top-trunk: $(TOP_BUILD)/reports/trunk.rpt
