@@ -68,8 +68,11 @@ records are `runs/tile_clock_tree.rst`, `runs/top_fifth_pass.rst` and
   signoff run (commits 3ee8e93 and a6d3dd4); the whole top, its signoff
   run, the own checks and the hand-off views remain
   (`runs/clean_signoff.rst`).
-- Control section placement: registers outside the section
-  (`runs/top_control_placement.rst`).
+- The control section is now a region for the top's global placement
+  (commit d08a7ca): all 4,195 of its registers lie in it through the tree
+  and global route (781 outside without it), with setup +9.1 ps, hold
+  +14.8 ps and no overflow at global route on the signed-off tile's views.
+  It has not been routed; the clean run places the top again with it.
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
