@@ -126,6 +126,8 @@ Not yet run
 The top's detailed route (about two hours at 11 threads) and everything
 after it: extraction, GDS, the top's signoff run, the own checks (scan
 shift, four-state, flat timing in six sessions, model against flat, clock
-tree, cells and SLVT) and ``make handoff``. The next clone goes on from the
-top's global route, or places the top again if the control section's
-placement changes.
+tree, cells and SLVT) and ``make handoff``. Commit d08a7ca makes the
+control section a region for the top's global placement, so the next clone
+places the top again (about 25 minutes to global route) and reuses every
+tile stage and the tile's signoff run. The top's detailed route was stopped
+unfinished at the session's end and left no database.
