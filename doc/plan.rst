@@ -499,6 +499,27 @@ needs about 50 ps of hold delay at every corner, about five buffers, which are
 placed in that gap and west of the macros. The SRAM has only a typical timing
 view, so figures on paths through its pins are estimates.
 
+Every register of the section is placed in it, with the section's clock gates
+and logic. For global placement the section is a region that runs from the
+tile column's west edge to 0.54 um short of the western SRAM, 123.0 x 42.1 um
+(5,181 um\ :sup:`2`). Its group holds every cell that synthesis makes for the
+section except the response multiplexer and the ties of the tile pins, and the
+buffers of the section's own inputs on the south edge (``rst_n``, ``scan_en``,
+``scan_in``). The west strip below tile 0 is left to the strip's port buffers
+and trees, and the gap between the SRAMs and the rows around them to the
+SRAMs' hold buffers. The top's 3,073 um\ :sup:`2` of cells after scan
+insertion, nearly all of them the section's, fill 59% of the region, and the
+target density of global placement is the group's cells with their padding
+over 90% of the region, 0.78. The region holds for global placement only,
+because the legalizer keeps every cell outside a region's group out of it, and
+the buffers that repair and the clock tree add later join no group.
+
+No register is given an area outside the section. The registers of stage c1,
+which take lane 0's words, and the response registers could stand beside tile
+0 at lane 0's pins, but from the section they keep 92 ps and 121 ps of setup
+slack at global route (``runs/top_control_placement.rst``). A register that
+lies outside the section fails the floorplan check.
+
 The planned block outline is about 112 um wide and 910 um tall. With the
 placed tile the top placement run used 161.1 x 1288.4 um, with channels of
 3.78 um, and the larger outline lengthens the clock trunk (see Clocking). The

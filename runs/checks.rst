@@ -44,6 +44,28 @@ The flat-timing, model-timing and clock checks (``make checks``) were built
 and seen to fail on missing files and on a stand-in top with a stock clock
 tree.
 
+The floorplan check (``flow/check_floorplan.tcl``) holds a placed database to
+the floorplan and scan targets. On the tile's database it checks the settings,
+outline, utilization, supply grid, pins and chains (``make tile-check``, in
+CI). On the top's database it checks that the 16 tiles are placed and that
+every register lies wholly in the control section, below tile 0. The top's
+part (commit dd65eae) is run by hand::
+
+    CHECK_DB=build/sinopia_sdm/place.odb openroad -no_init -exit flow/check_floorplan.tcl
+
+It failed, with exit status 1, on the fifth pass's placed database::
+
+    FAIL  control registers      4195 registers, 774 outside the control section (y below 43.20 um): ctl_acc_reg at (5.0, 43.2), dec_valid_reg at (0.5, 98.5), ...
+
+and on a copy of the placement of commit d08a7ca in which
+``u_ctrl.in_word[18]_reg`` was moved to (2.0, 60.0), in the west strip beside
+tile 0::
+
+    FAIL  control registers      4195 registers, 1 outside the control section (y below 43.20 um): u_ctrl.in_word\[18\]_reg at (2.0, 60.0)
+
+It passes on that placement and on its global-route database, and the tile's
+placed database passes as before.
+
 Routed top
 ----------
 
