@@ -171,6 +171,33 @@ typical-only timing view and are estimates.
      - 
      - 
      - 
+   * - tile, clean make signoff (commit 3ee8e93, signoff at a6d3dd4)
+     - clean_signoff
+     - signoff, SIGNOFF PASS
+     - +0.49
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 6,972.5
+   * - top, clean make signoff, placement without region (a6d3dd4)
+     - clean_signoff
+     - global route
+     - +18.7
+     - 0
+     - +14.7
+     - 0
+     - not run
+     - 3,298 (placed)
+   * - top, control section as a region (d08a7ca)
+     - top_control_placement
+     - global route
+     - +9.1
+     - 
+     - +14.8
+     - 0
+     - not run
+     - 
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
 top has been routed to GDS five times, the first time through signoff's

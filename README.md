@@ -73,6 +73,9 @@ records are `runs/tile_clock_tree.rst`, `runs/top_fifth_pass.rst` and
   and global route (781 outside without it), with setup +9.1 ps, hold
   +14.8 ps and no overflow at global route on the signed-off tile's views.
   It has not been routed; the clean run places the top again with it.
+  Placement ends at -90 ps on the scan returns to `scan_out`, whose
+  repeaters stand up to 640 um apart, which global route's repair brings to
+  +17 ps; why they spread is not yet known (`runs/top_control_placement.rst`).
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
