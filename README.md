@@ -94,7 +94,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench, coverage and mutants (beside the tile's placement), the tile through placement, the floorplan and scan check, and `signoff --early` on both levels; 953 s on a clean clone of commit 226d7be on an otherwise idle machine |
+| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench, coverage and mutants (beside the tile's placement), the tile through placement, the floorplan and scan check, and `signoff --early` on both levels; 1,748 s on a clean clone of commit 3aa597f, now with the top placed on the early views and held to the floorplan check |
 | `make cases` | stimulus and expected outputs of every bench run, from the reference model |
 | `make bench` | the bench on the RTL with Verilator, outside signoff |
 | `make tile-place`, `make top-place` | each level through placement; every stage saves a database under `build/` |
