@@ -10,18 +10,18 @@ xcheck: $(XCHECK_DIR)/xcheck.vvp
 	echo "xcheck: $$(( $$(date +%s) - start )) s of simulation"; \
 	test "$$(grep '^XCHECK \(PASS\|FAIL\)' xcheck.log)" = "XCHECK PASS"
 
-# the netlist is copied only when its content changes, and a netlist older than
-# the top's RTL is stale and fails the check
+# the netlist is copied only when its content changes. It is the top's
+# synthesis stage, which reruns when the content of the RTL changes (flow/top.mk),
+# so a netlist of other RTL is never simulated; dates play no part, since a
+# fresh checkout gives every source a new date
 XCHECK_DESIGN := designs/sinopia_sdm.json
 XCHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))' 2>/dev/null)
-XCHECK_TOP_NETLIST ?= build/sinopia_sdm/synth.v
+XCHECK_TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 
-$(XCHECK_DIR)/sinopia_sdm.v: FORCE
+$(XCHECK_DIR)/sinopia_sdm.v: $(XCHECK_TOP_NETLIST) FORCE
 	@mkdir -p $(XCHECK_DIR)
 	@test -n "$(XCHECK_RTL)" || { echo "xcheck: no RTL listed in $(XCHECK_DESIGN)"; exit 1; }
-	@test -f $(XCHECK_TOP_NETLIST) || { echo "xcheck: no netlist $(XCHECK_TOP_NETLIST) (make top-synth)"; exit 1; }
-	@newer=$$(find $(XCHECK_RTL) -newer $(XCHECK_TOP_NETLIST)); \
-	test -z "$$newer" || { echo "xcheck: $(XCHECK_TOP_NETLIST) is older than $$newer (make top-synth)"; exit 1; }
+	@test -f $(XCHECK_TOP_NETLIST) || { echo "xcheck: no netlist $(XCHECK_TOP_NETLIST)"; exit 1; }
 	@if ! cmp -s $(XCHECK_TOP_NETLIST) $@; then cp $(XCHECK_TOP_NETLIST) $@; fi
 
 $(XCHECK_DIR)/cells.v: tests/scan/cells.py
