@@ -105,7 +105,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
 top-groute: $(TOP_BUILD)/groute.odb
 
 $(TOP_BUILD)/groute.hash: $(TOP_BUILD)/cts.odb FORCE
-	$(call top_hash,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/groute.tcl flow/lib/route.tcl $(TOP_TIMING),threads $(TOP_THREADS))
+	$(call top_hash,$(TOP_BUILD)/cts.odb $(addprefix $(TOP_FLOW)/,groute.tcl repairs.tcl tree.tcl) flow/lib/route.tcl $(TOP_TIMING),threads $(TOP_THREADS))
 
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.hash
 	$(TOP_OPENROAD) $(TOP_FLOW)/groute.tcl > $(TOP_BUILD)/logs/groute.log || { tail -20 $(TOP_BUILD)/logs/groute.log; exit 1; }

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 }
 puts $out "outside core  [llength $moved] cells moved in: [lmap entry $moved { [lindex $entry 0] getName }]"
 
-# 2. scan returns whose last wire grew past 150 um in routing
+# 2. scan return wires longer than 150 um (repairs.tcl)
 repeat_scan_returns 150.0 [asap7_cell BUFx12f SL] eco_scan_return $out
 
 # only the moved and new cells may move in legalization

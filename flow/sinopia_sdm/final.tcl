@@ -33,3 +33,6 @@ set ::clock_tree_built 1
 read_constraints
 read_spef $build/final.spef
 report_timing_summary $report
+# slew and load limits on the extracted top: a scan return's 290 um wire passed global route's
+# estimate and read 0.41 ns against 0.32 at signoff, while this report showed only slack
+report_check_types -max_slew -max_capacitance -violators >> $report

@@ -39,6 +39,13 @@ repair_timing -setup -skip_pin_swap
 # the tile read -2.2 ps (ld_addr[0]_reg into tile 0; the tile's views leave out its derates), so
 # the margin here is 15 ps
 repair_timing -hold -hold_margin 15
+# setup repair may take out repeaters of a scan return, which the estimate passes and extraction
+# does not: each return is split again into wires of at most 150 um (repairs.tcl)
+source $::env(FLOW_DIR)/sinopia_sdm/tree.tcl
+source $::env(FLOW_DIR)/sinopia_sdm/repairs.tcl
+set scan_report [open $report a]
+repeat_scan_returns 150.0 [asap7_cell BUFx12f SL] groute_scan_return $scan_report
+close $scan_report
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
