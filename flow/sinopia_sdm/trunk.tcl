@@ -58,6 +58,11 @@ set core [$block getCoreArea]
 set control_y [expr {([$core yMin] / double($dbu) + [lindex $low_sinks 0 0]) / 2 - 20.0}]
 set net [tree_run $clock_tree $root_net $root_y $control_y]
 set control_branch [tree_stage $clock_tree $net [dict get $clock_tree x] $control_y]
+# one more stage beside the branch buffer, which then drives only it: with the section as a
+# placement region its registers came 15.8 ps (SS) and 8.4 ps (FF) ahead of the tiles' flops on the
+# mean, extracted, and the budgets of model-based timing, which sees only the top's registers,
+# counted from a mean 15.0 ps earlier than flat timing's (run record "Clean make signoff")
+set control_branch [tree_stage $clock_tree $control_branch [dict get $clock_tree x] $control_y]
 foreach iterm $control_sinks {
   $iterm connect $control_branch
 }
