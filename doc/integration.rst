@@ -678,14 +678,16 @@ Known limits
 ------------
 
 - The block is not signed off until one ``make signoff`` from a clean
-  checkout passes at both levels with every own check. That run has passed
-  the tile's signoff run; the top's part has not yet run in it (run record
-  "Clean make signoff"). The figures here are from the fifth pass.
+  checkout passes at both levels with every own check. In that run the
+  tile has passed its signoff run; the top, placed with the control section
+  as a region, failed its signoff run on slew at three scan-return repeater
+  inputs (0.416 ns against 0.32), and the model check's port groups differed
+  from flat timing by up to 21.0 ps, since the section's registers came 15.8
+  ps ahead of the tiles' flops. Both are fixed in the flow and not yet
+  routed (run record "Clean make signoff"). The figures here are from the
+  fifth pass, whose placement left 774 of the section's registers outside
+  it; they will be replaced by those of the clean run.
 - The SRAM has no layout and a typical view only: its cells are empty in the
   GDS, and its timing, power and IR drop figures are estimates.
 - The block's views are measured against flat timing but held to no figure
   (Timing views).
-- 735 of the control section's 4,115 registers are placed outside it, in the
-  strips and the channel over tile 0 (run record "Top, fourth pass (to global route)").
-- The figures here will be replaced by those of the clean ``make signoff``
-  run.

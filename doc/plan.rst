@@ -445,7 +445,20 @@ leaf's flops. With the builder's tree below a buffer in mid-section, the
 section's flops came about 40 ps after the tiles' and set the insertion delay
 (``runs/top_fourth_pass.rst``); a branch buffer a third of the way across the
 section, which balanced the wires to the trunk buffers, put them 11 ps later
-on the mean at global route (``runs/top_fifth_pass.rst``).
+on the mean at global route (``runs/top_fifth_pass.rst``). With the section
+placed as a region its registers lie nearer the branch point and came 15.8
+ps ahead of the tiles' flops at SS, extracted; since model-based timing sees
+only the top's registers, its port budgets then counted from a mean 15 ps
+earlier than flat timing's. The branch buffer therefore drives one more
+trunk buffer beside it, which drives the five: at global route the section's
+mean then meets the tiles' flops' (612.5 ps against about 612.4 at SS; run
+record "Clean make signoff").
+
+Each scan chain returns from tile 15's north end down the west strip to its
+port, about 1,250 um. Every wire of a return is split into steps of at most
+150 um, after setup repair at placement and again after global route's
+repair, since setup repair removes repeaters that its estimate does not
+need, and routed wires of 290 um read 0.41 ns of slew against 0.32.
 
 Floorplan
 ---------

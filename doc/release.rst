@@ -117,6 +117,8 @@ Open items
   empty in the GDS and its timing, power and IR drop figures are estimates.
 - The block's own views are held to no figure against flat timing, and their
   agreement is stated in the Integration document, section Timing views.
-- ``make signoff`` has not yet run end to end from a clean checkout: the
-  tile's part has passed, the top's has not yet run. This release will be
-  replaced by the one made from that run.
+- ``make signoff`` has not yet passed end to end from a clean checkout:
+  the tile's part has passed (its ``--release`` run too), and the top's
+  signoff run failed on slew at three scan-return repeater inputs, whose
+  fix is not yet routed (run record "Clean make signoff"). This release
+  will be replaced by the one made from that run.

@@ -198,15 +198,52 @@ typical-only timing view and are estimates.
      - 0
      - not run
      - 
+   * - tile, clean make signoff, signoff run again and ``--release`` (9ec930f)
+     - clean_signoff, release
+     - signoff, SIGNOFF PASS (27; release 28)
+     - +0.49
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 6,972.5
+   * - top, clean make signoff with the region (f31b53c, signoff at 9ec930f)
+     - clean_signoff
+     - signoff, FAIL (slew, 3 pins)
+     - +23.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,903.2
+   * - top, scan returns split to 150 um (11a29e8)
+     - clean_signoff
+     - global route
+     - +10.2
+     - 0
+     - +14.9
+     - 0
+     - not run
+     - 
+   * - top, and the control branch's extra stage (31c6399)
+     - clean_signoff
+     - global route
+     - +14.7
+     - 0
+     - +13.6
+     - 0
+     - not run
+     - 
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
-top has been routed to GDS five times, the first time through signoff's
+top has been routed to GDS six times, the first time through signoff's
 checks with drc in a run of its own, the others through one whole run
-each. Slack figures of the routed rows are on
+each; the sixth, in the clean make signoff, failed its run on slew. Slack figures of the routed rows are on
 extracted parasitics with propagated clocks. ``signoff.csv`` holds the
 figures of the last recorded signoff run of each level (the tile after its
 timing ECO, the top's fifth pass) and is written by ``signoff run
---record``.
+--record``; the clean run's tile runs recorded the same figures, and its
+top's failed run is not committed there.
 
 The placed tile, from ``build/sdm_tile/place.odb`` (cells, taps and the M5
 supply straps; the west edge carries the symbol and decision pins):

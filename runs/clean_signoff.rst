@@ -67,30 +67,60 @@ Where it stands
    * - top synthesis
      - a6d3dd4
      - 10 min
-     - 
-   * - top floorplan, placement
-     - a6d3dd4
-     - 9 min
-     - 21,817 cells, 3,298 um2; setup -12.2 ps (ideal clocks); chain heads
-       of 524 and 525 flops
+     - 20,177 cells
+   * - tile views and GDS again (rules now keyed on content)
+     - f31b53c
+     - 8 min
+     - Liberty at SS, TT and FF identical byte for byte to the signed-off
+       tile's; the tile's signoff run kept (same content)
+   * - top floorplan, placement (control section as a region)
+     - f31b53c
+     - 6 min
+     - 21,660 cells, 3,291 um2; setup -90.0 ps on the scan returns (ideal
+       clocks); all 4,195 registers in the section
    * - top clock tree
-     - a6d3dd4
-     - 5 min
-     - 5,052 hold buffers; top registers at 571.9 / 613.1 / 636.5 ps (min /
-       mean / max, SS, on global-route parasitics), tile pins 454.9 to 460.1
+     - f31b53c
+     - 3 min
+     - 5,308 hold buffers
    * - top global route and repair
-     - a6d3dd4
-     - 11 min
-     - overflow 0; setup -11.4 / +18.7 ps, hold +1.1 / +14.7 ps before /
-       after repair; 691 hold buffers
+     - f31b53c
+     - 13 min
+     - overflow 0; setup -94.4 / +9.1 ps, hold +2.1 / +14.8 ps before /
+       after repair; 740 hold buffers; registers at 566.9 / 598.8 / 615.9
+       ps (min / mean / max, SS), tile pins 455.1 to 460.7
    * - top detailed route
-     - a6d3dd4
-     - started, stopped at the session's end
-     - 
-   * - top ECO, final, GDS, top signoff run, own checks, hand-off
-     - 
+     - f31b53c
+     - 2 h 21 min at 11 threads
+     - 13,935 -> 1,872 -> 1,410 -> 95 -> 11 -> 11 -> 0 violations, 0
+       antennas; peak 14.3 GB
+   * - top final (extraction), GDS
+     - f31b53c
+     - 3 min
+     - setup +29.9 ps at SS, hold +8.4 ps at FF (flow's extraction)
+   * - tile signoff run again (``-j 8``, ``--record``)
+     - 9ec930f
+     - 33 min
+     - SIGNOFF PASS, 27 checks, figures equal to the first run's; it ran
+       again because commit 9ec930f changed a file under ``tests/``, which
+       the run reads
+   * - top signoff run (``-j 8``, ``--record``)
+     - 9ec930f
+     - 2 h 11 min, drc 7,600 s of it
+     - SIGNOFF FAIL: 28 passed, ``electrical`` failed (slew at 3 pins, in
+       every mode and corner; below); setup +23.46 ps at SS
+       (``scan_out[6]``), hold +9.94 ps at FF, power 332.9 mW, IR drop
+       0.87% on VDD and 0.74% on VSS, die 207,540 um2 under its goal,
+       drc and lvs pass; its figures went to the clone's
+       ``runs/signoff.csv`` and are not committed, since the run failed
+   * - own checks (``make own-checks``, beside the top's signoff run)
+     - 9ec930f
+     - about 1 h at ``-j 2``
+     - flat timing, clock, cells, scan shift and four-state pass; model
+       against flat fails 18 items (below)
+   * - hand-off
+     -
      - not run
-     - 
+     - the top did not pass
 
 Each tile database of the first clone (synthesis, floorplan, placement,
 tree, global route, detailed route, port-buffer ECO, timing ECO, final
@@ -120,14 +150,179 @@ The tile's signoff run, from the signoff log:
   PASS  goals        1 of 1 items passed, 0 s
   SIGNOFF PASS sdm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+Third and fourth clones
+-----------------------
+
+The third clone (f31b53c) reused every tile stage and the tile's signoff
+run, wrote the tile's views and GDS once more (their rules had just been
+keyed on content; the Liberty came out identical to the signed-off tile's),
+and built the whole top from placement to GDS. Before its make reached the
+top's signoff run, a fault that would have stopped the own checks was found
+by reading them: the four-state check refused a netlist older than any RTL
+file by date, and a fresh clone gives every source a new date, so it failed
+every clone of a built tree. Commit 9ec930f takes the netlist from the
+top's synthesis stage instead, which reruns when the RTL's content changes.
+That commit changes a file under ``tests/``, which both signoff runs read,
+so the tile's signoff run ran again in a fourth clone (9ec930f), beside the
+top's detailed route, and passed with the same figures. The third clone's
+make was stopped as the top's signoff run began, and the fourth clone ran
+the top's signoff run and, beside it, ``make own-checks``.
+
+Failure: slew on two scan-return wires
+--------------------------------------
+
+The top's signoff run failed ``electrical`` in every mode and corner:
+
+::
+
+  FAIL  electrical   7 of 13 items passed, 226 s
+          fail slew/func/SS: 3 pins over; worst place3065/A 0.4158 ns (at most 0.32), wire3248/A 0.4122 ns (at most 0.32)
+          fail slew/func/FF: 3 pins over; worst place3065/A 0.41 ns (at most 0.32), wire3248/A 0.3991 ns (at most 0.32)
+  ...
+  PASS  drc          3 of 3 items passed, 7600 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF FAIL sinopia_sdm (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The three pins are repeater inputs on the scan returns, which run from tile
+15's north end down the west strip to the ports on the south edge, about
+1,250 um. On ``scan_out[6]``, ``wire8620`` (x 6.8, y 624.2) drives
+``wire3248`` (24.2, 350.7), which drives ``place3065`` (7.0, 72.9): two
+wires of about 290 um, each 0.20 ns of delay at SS; the third pin,
+``place3112`` (0.388 ns), ends a 286 um wire on ``scan_out[2]``. The path
+itself met setup (+23.5 ps). The flow's own extraction in the final stage
+gives the same slews (415.78 ps at ``place3065/A``), but its report showed
+only slack; global route's repair (slew margin 10%) passed these wires on
+its estimate.
+
+Cause, from the placement log: setup repair at placement (``repair_timing
+-setup``) removed 57 buffers on the eight scan-return paths, its worst
+endpoint ``scan_out[5]`` going from -218.0 to -132.6 ps on the placement
+estimate, and the repeater that placement then added went only into the
+last wire before each port buffer. This left wires of up to 642 um
+(``scan_out[5]``, ``place3083`` to ``place3077``), which is also why
+placement ended at -90.0 ps (run record "Top, control section placement",
+where the cause was open). Global route's repair split the longest of them,
+not the 290 um ones.
+
+Fix (commit 11a29e8): ``repeat_scan_returns`` (``flow/sinopia_sdm/repairs.tcl``)
+now walks each return from its port buffer back to tile 15's pin and splits
+every wire longer than 150 um into equal steps, both at placement (after
+setup repair) and again at the end of global route's repair; the final
+stage's report lists slew and load violators. Judged at placement and
+global route on the same floorplan and views, in a build folder of its own
+(4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before (third clone)
+     - After (commit 11a29e8)
+   * - placement: worst setup (ideal clocks)
+     - -90.0 ps (``scan_out[5]``)
+     - +0.3 ps; 45 repeaters added on the eight returns
+   * - global route: setup before / after repair
+     - -94.4 / +9.1 ps
+     - -24.3 / +10.2 ps; 10 more repeaters
+   * - global route: hold after repair
+     - +14.8 ps, 740 hold buffers
+     - +14.9 ps, 743 hold buffers
+
+Not yet run with the fix: detailed route, extraction, the signoff run.
+
+Failure: model against flat timing at the port groups
+-----------------------------------------------------
+
+``make own-checks`` on the third clone's top: flat timing passes in all six
+sessions (func setup +5.1 ps at SS, hold +7.3 ps at FF; shift hold +21.4 /
++13.8 / +7.3 ps at SS / TT / FF), the clock check passes (insertion 580.3
+ps at SS against 595, skew 64.7 ps; 447.0 and 62.5 ps at FF), the cell
+check passes (tile 19.8% SLVT, top 28,497 own cells, 8.3% SLVT). The model
+check fails 18 items, in the groups whose paths start or end at the
+block's ports:
+
+::
+
+  func SS: worst setup 5.10 flat and 23.46 with the models, hold 21.40 and 22.60, mean clock arrival 557.47 and 542.49
+    group           pins  untimed    setup     hold  over   worst pin
+    sym_             512        0    +21.0    -10.4   512   g_tile[0].u_tile/sym_data[24] (slack)
+    dec_             192        0    -18.8    +12.7   192   g_tile[8].u_tile/dec_data[2] (slack)
+    llr_            1152        0    -18.8    +12.7  1152   g_tile[0].u_tile/llr_data[31] (slack)
+    ps_in/ps_out    6208      194     +2.2     +2.8     0   g_tile[4].u_tile/ps_in_sum_y2[34] (slack)
+    ld_in/ld_out    1344       42     +2.3     +2.5     0   g_tile[3].u_tile/ld_out_addr[1] (slack)
+    ctl_              80        0     +1.8     +0.5     0   g_tile[0].u_tile/ctl_valid (slack)
+    scan_            272       16    -18.8    +12.6     8   g_tile[15].u_tile/scan_out[3] (slack)
+
+Every group inside the block (partial sums, loader, control, reset) agrees
+within 2.9 ps. The port groups differ by about the difference of the two
+sessions' mean clock arrival, from which the port budgets count: 15.0 ps
+at SS (557.47 flat, 542.49 with the tiles as views), 10.2 ps at TT and
+8.0 ps at FF, against differences of +21.0 / -18.8, +13.9 / -12.4 and
++11.1 / -9.7 ps. With the tiles as views the mean is taken over the top's
+own 4,195 registers only; flat, over all 78,819 flops, of which the tiles'
+74,624 arrive at 558.3 ps on the mean at SS and the control section's at
+542.5 (clock check). On the fifth pass the section's flops came later than
+the tiles' (up to 579.0 ps), and the two means lay within a few ps; the
+control section's region puts its registers together, nearer the branch
+point, and 15.8 ps earlier than the tiles' flops. Left over after the mean
+difference: 6.0 / 3.8 ps at SS, 3.7 / 2.2 at TT, 3.1 / 1.7 at FF.
+
+The views are not the cause, so they stay; the miss is in the design's
+clock balance, which puts the only registers that model-based timing sees
+15.8 ps (SS) and 8.4 ps (FF) ahead of the tiles' flops. Fix (commit
+31c6399, ``flow/sinopia_sdm/trunk.tcl``): one more trunk buffer
+beside the control branch's buffer in the west strip, which then drives only
+it, so that the section's tree starts one light stage later. Judged at the
+tree and global route on the placement with the scan-return fix, in the
+same build folder: the gap is read as the section's mean arrival against
+the tile pins' mean plus the tile's 154.7 ps from pin to mean flop (flat, SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, after repair
+     - Scan-return fix only
+     - With the branch stage
+   * - section's registers, SS: min / mean / max
+     - 566.9 / 598.8 / 616.0 ps
+     - 580.2 / 612.5 / 629.5 ps
+   * - tile pins, SS
+     - 455.1 to 460.3 ps
+     - 455.0 to 460.3 ps
+   * - tiles' flops on the mean, SS (pins' mean + 154.7)
+     - about 612.4 ps, 13.6 ps after the section
+     - about 612.4 ps, 0.1 ps before the section
+   * - section's registers, FF: mean
+     - 444.5 ps
+     - 453.7 ps
+   * - setup / hold after repair
+     - +10.2 / +14.9 ps
+     - +14.7 / +13.6 ps
+   * - hold buffers at the tree / global route
+     - 5,307 / 743
+     - 5,077 / 743
+
+The stage moves the section's mean by 13.7 ps at SS and 9.2 ps at FF on
+global-route parasitics; extracted, the section's flops then come about 2
+ps before the tiles' at SS and 1 ps after at FF, if the stage's delay
+carries over as it did between the tree's estimate (+13.6 / +9.2 ps) and
+global route. Left over in the port groups would then be about 8 ps at most
+(the 6.0 ps above plus 1.7), under the 10 ps limit with little to spare;
+only the routed, extracted top will tell.
+
+Scan shift and four-state checks, run after the others (``make
+own-checks`` stops starting jobs once one fails, so they were run again
+with ``make -k scan-check xcheck``): both pass. Every chain of both levels
+shifts its full length (tile 8 chains of 4,664 flops; top 8 chains of
+78,819 flops, 9,853 cycles each, 37 s of simulation), and no output is
+unknown from cycle 4 to 301 after the first reset cycle (18 s).
+
 Not yet run
 -----------
 
-The top's detailed route (about two hours at 11 threads) and everything
-after it: extraction, GDS, the top's signoff run, the own checks (scan
-shift, four-state, flat timing in six sessions, model against flat, clock
-tree, cells and SLVT) and ``make handoff``. Commit d08a7ca makes the
-control section a region for the top's global placement, so the next clone
-places the top again (about 25 minutes to global route) and reuses every
-tile stage and the tile's signoff run. The top's detailed route was stopped
-unfinished at the session's end and left no database.
+The top with both fixes from placement onwards (about 35 minutes to global
+route, 2 h 20 min of detailed route at 11 threads), its signoff run, the
+own checks and ``make handoff``; the tile's stages and signoff run are
+kept.
+The hand-off was not run on this top, whose signoff run did not pass.

@@ -210,8 +210,10 @@ section's own registers keep +89.1 ps (+86.2 ps without a region) and the
 tile pins +58.4 ps (+11.4 ps). With the region the returns' repeaters stand
 up to 640 um apart across the column (``place3083`` to ``place3077``, 412 ps),
 so ``scan_out[5]`` misses by 90.0 ps, and by 94.4 ps before repair at global
-route. Repair there closes it (+17.0 ps); why the repeaters spread was not
-looked into. Before repair the section's worst paths are the configuration
+route. Repair there closes it (+17.0 ps). Why the repeaters spread was
+found later (run record "Clean make signoff", section on slew): setup repair
+at placement removed 57 of them, and the one repeater that placement added
+went only into the last wire before each port. Before repair the section's worst paths are the configuration
 registers into the table entries' clock gates (-30.7 ps, -30.5 ps on the
 fifth pass), and after it they set the worst slack (+9.1 ps at
 ``g_next_entry[2]``). Placement repeats exactly: two runs of the flow wrote

@@ -19,63 +19,67 @@ two 64x64 SRAMs and the clock and broadcast distribution.
 The routed tile (147.96 x 73.98 um) with its hand-built clock tree, port
 buffers and timing ECO.
 
-![routed top, control section and tile 0](runs/sinopia_sdm_pass5_control.png)
+![routed top, control section and tile 0](runs/sinopia_sdm_region_route_control.png)
 
-The routed top's control section (161.08 um wide) with tile 0 above it, fifth
-pass; the whole column is in `runs/sinopia_sdm_pass5_route.png`.
+The routed top's control section (161.08 um wide) with tile 0 above it, from
+the clean run (commit f31b53c, the section placed as a region); the fifth
+pass's whole column is in `runs/sinopia_sdm_pass5_route.png`.
 
 ## Status
 
-The design is not yet signed off: sign-off is one `make signoff` from a clean
-checkout that gives SIGNOFF PASS at both levels with every own check passing,
-and that run is in progress (`runs/clean_signoff.rst`). Its tile has been
-rebuilt from synthesis through extraction at commit 3ee8e93, identical,
-database for database, to the signed-off tile below, and its signoff run in
-that build (commit a6d3dd4) ends in SIGNOFF PASS with 27 checks passed; the
-whole top, its signoff run and the own checks have not yet run in it.
+The design is not yet signed off. Sign-off is one `make signoff` from a
+clean checkout that gives SIGNOFF PASS at both levels with every own check
+passing; that run is carried across sessions on its content hashes
+(`runs/clean_signoff.rst`). In it the tile is signed off: every tile
+database rebuilt from synthesis is identical byte for byte to the tile
+signed off before, and its signoff run at commit 9ec930f ends in SIGNOFF
+PASS with 27 checks (its `--release` run too, with 28: `runs/release.rst`).
+The top was built in it from placement to GDS at commit f31b53c, with the
+control section as a placement region, and its signoff run at 9ec930f
+fails one check: slew on three scan-return repeater inputs (0.416 ns
+against 0.32). The own checks on that top pass except the model check,
+whose port groups differ from flat timing by up to 21.0 ps because the
+section's registers came 15.8 ps ahead of the tiles' flops. Both causes are
+fixed in the flow (commits 11a29e8 and 31c6399) and judged through global
+route; the top has not yet been routed with them.
 
-The figures below are from the signed-off tile (flow of commit ca56a7f; whole
-`signoff run` SIGNOFF PASS, 26 checks) and the top's fifth pass (flow of
-commit eb6a647 from the clock tree on, on that tile's views; whole `signoff
-run` SIGNOFF PASS, 29 checks), with the own checks of commit c4e8217. Their
-records are `runs/tile_clock_tree.rst`, `runs/top_fifth_pass.rst` and
-`runs/model_views.rst`; earlier passes are in `runs/README.rst`.
+The figures below are from that run: the tile's databases with its signoff
+run at 9ec930f, the top of f31b53c with its signoff run and own checks at
+9ec930f. The pass-by-pass history is in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, hold at FF | 941 ps, uncertainty 28 / 8 ps | tile: setup +0.5 ps, hold +7.3 ps; top, tiles by their views: setup +37.5 ps, hold +4.0 ps (signoff) | tile ca56a7f, top fifth pass |
-| Flat timing across the hierarchy | every mode at SS, TT and FF | func: setup +4.9 ps at SS, hold +4.0 ps at FF; shift: hold +18.9 / +13.8 / +4.0 ps at SS / TT / FF, every register timed | top fifth pass, checks c4e8217 |
-| Tile views against flat timing | 10 ps at every tile port | worst 6.7 ps, every pin timed in both sessions, both modes, SS, TT and FF | top fifth pass, checks c4e8217 |
-| Port budgets | symbols 425 ps in, LLRs 375 ps out, decisions 612 ps out | pass (signoff); decision port 166.7 ps setup slack at SS (flat) | top fifth pass |
-| Insertion delay | 350 ps in a tile, 595 ps to any flop | tile 151.2 to 187.2 ps; 583.2 ps at SS to any flop (control section up to 579.0) | tile ca56a7f, top fifth pass |
-| Skew | 80 ps in a tile, 100 ps overall | tile 36.1 ps; overall 65.0 ps at SS, 62.2 ps at FF | tile ca56a7f, top fifth pass |
-| Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | bench, `runs/verification.rst` |
+| Clock at SS 0.63 V 100 C, hold at FF | 941 ps, uncertainty 28 / 8 ps | tile: setup +0.49 ps, hold +7.3 ps; top, tiles by their views: setup +23.5 ps (`scan_out[6]`), hold +9.9 ps (signoff) | clean run: tile 9ec930f, top f31b53c |
+| Flat timing across the hierarchy | every mode at SS, TT and FF | func: setup +5.1 ps at SS, hold +7.3 ps at FF; shift: hold +21.4 / +13.8 / +7.3 ps at SS / TT / FF, every register timed | clean run, own checks 9ec930f |
+| Tile views against flat timing | 10 ps at every tile port | **missed**: port groups (`sym_`, `dec_`, `llr_`, `scan_`) up to +21.0 / -18.8 ps at SS, 15.0 ps of it the difference of the two sessions' mean clock arrival; every other group within 2.9 ps; fix 31c6399 not yet routed | clean run, own checks 9ec930f |
+| Port budgets | symbols 425 ps in, LLRs 375 ps out, decisions 612 ps out | pass (signoff slack); decision port 170.4 ps setup slack at SS (flat) | clean run |
+| Insertion delay | 350 ps in a tile, 595 ps to any flop | tile 172.0 ps at SS (alone); 580.3 ps at SS to any flop, 447.0 ps at FF | clean run, own checks 9ec930f |
+| Skew | 80 ps in a tile, 100 ps overall | tile 36.1 ps; overall 64.7 ps at SS, 62.5 ps at FF | clean run, own checks 9ec930f |
+| Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | signoff bench, both levels |
 | Latency | at most 8 cycles to decisions, 14 to LLRs | 7 and 13, checked in every bench cycle | bench |
-| Tile outline | twice as wide as tall, 58% at start, at most 10,950 um2 | 147.96 x 73.98 um (10,946 um2), 58.0% at start, 66.9% routed | tile ca56a7f |
-| Block outline | channels at most 10 um, at most 207,600 um2 | 161.08 x 1,288.44 um (207,542 um2), channels 3.78 um | top fifth pass |
-| Routing layers | tile M1 to M5, block to M7 | as limited; routing, DRC and LVS pass at both levels (signoff) | tile ca56a7f, top fifth pass |
-| SLVT share | at most 35% at each level | tile 19.8%, top 8.4% of its own cells | tile ca56a7f, top fifth pass |
-| Size | planned 27,000 a tile and 17,000 in control; signoff holds synthesis to 1.5 times the limits' cells | tile 44,928 synthesized, 53,751 routed; control 20,177 synthesized | tile ca56a7f, top fifth pass |
+| Tile outline | twice as wide as tall, 58% at start, at most 10,950 um2 | 147.96 x 73.98 um (10,946 um2), 58.0% at start, 66.9% routed | clean run, tile |
+| Block outline | channels at most 10 um, at most 207,600 um2 | 161.08 x 1,288.44 um (207,542 um2), channels 3.78 um | clean run, top |
+| Routing layers | tile M1 to M5, block to M7 | as limited; routing, DRC and LVS pass at both levels (signoff) | clean run |
+| SLVT share | at most 35% at each level | tile 19.8%, top 8.3% of its own cells | clean run, own checks 9ec930f |
+| Size | planned 27,000 a tile and 17,000 in control; signoff holds synthesis to 1.5 times the limits' cells | tile 44,928 synthesized, 53,751 routed; control 20,177 synthesized, top 28,497 own cells routed | clean run |
 | CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | `runs/tile_candidates.rst` |
-| Static IR drop | 3% per rail, 1.5% a level, each SRAM at 3 mW | tile 0.49%; top 0.83% on VDD, 0.74% on VSS (each SRAM counted at 8.84 mW) | tile ca56a7f, top fifth pass |
-| Power | none | 332.6 mW for the block, 19.2 mW a tile (signoff) | top fifth pass |
+| Static IR drop | 3% per rail, 1.5% a level, each SRAM at 3 mW | tile 0.49% on VDD, 0.78% on VSS; top 0.87% on VDD, 0.74% on VSS (each SRAM counted at 8.84 mW) | clean run |
+| Power | none | 332.9 mW for the block, 19.2 mW a tile (signoff) | clean run |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.56% and 98.87%; 29 of 30, 18 of 20 | `runs/verification.rst` |
-| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27) in the clean run; top PASS (29) on the fifth pass, not yet in the clean run | `runs/clean_signoff.rst` |
+| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27; `--release` 28); top **FAIL** on slew (3 pins), 28 other checks pass (drc, lvs, slack, ir among them) | `runs/clean_signoff.rst` |
 
 ### Open items
 
-- `make signoff` from a clean checkout has built the tile and passed its
-  signoff run (commits 3ee8e93 and a6d3dd4); the whole top, its signoff
-  run, the own checks and the hand-off views remain
-  (`runs/clean_signoff.rst`).
-- The control section is now a region for the top's global placement
-  (commit d08a7ca): all 4,195 of its registers lie in it through the tree
-  and global route (781 outside without it), with setup +9.1 ps, hold
-  +14.8 ps and no overflow at global route on the signed-off tile's views.
-  It has not been routed; the clean run places the top again with it.
-  Placement ends at -90 ps on the scan returns to `scan_out`, whose
-  repeaters stand up to 640 um apart, which global route's repair brings to
-  +17 ps; why they spread is not yet known (`runs/top_control_placement.rst`).
+- The top with the scan-return fix (11a29e8: every wire of a chain's
+  return split to 150 um at most; placement -90.0 -> +0.3 ps) and the
+  control branch's extra stage (31c6399: section 598.8 -> 612.5 ps at SS
+  against about 612.4 for the tiles' flops, at global route) needs its
+  detailed route (about 2 h 20 min at 11 threads), its signoff run, the
+  own checks and `make handoff`, in the same build folder; the tile's
+  stages and signoff run are kept. The model check's port groups are
+  expected to agree within about 8 ps then, which only that run can show.
+- Release 1.0 (`signoff run --release` at the top, the hand-off from the
+  signed-off databases, the release notes) waits for the top's pass.
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
@@ -83,7 +87,8 @@ records are `runs/tile_clock_tree.rst`, `runs/top_fifth_pass.rst` and
   estimates. Signoff counts each SRAM at its Liberty view's 5.84 mW plus the
   3 mW of the limits file, more than the 3 mW of the specification.
 - The block's own views (`make handoff`) are measured against flat timing
-  and held to no figure (`doc/integration.rst`, Timing views).
+  and held to no figure (`doc/integration.rst`, Timing views); they were
+  last made from the fifth pass.
 
 ## Use
 
