@@ -196,10 +196,10 @@ only slack; global route's repair (slew margin 10%) passed these wires on
 its estimate.
 
 Cause, from the placement log: setup repair at placement (``repair_timing
--setup``) removed 57 buffers on the eight scan-return paths, its worst
-endpoint ``scan_out[5]`` going from -218.0 to -132.6 ps on the placement
-estimate, and the repeater that placement then added went only into the
-last wire before each port buffer. This left wires of up to 642 um
+-setup``) worked on eight violating endpoints, the worst ``scan_out[5]``
+(-218.0 to -132.6 ps on the placement estimate), and removed 57 buffers on
+the way; the repeater that placement then added went only into the last
+wire before each port buffer (one, on ``scan_out[1]``). This left wires of up to 642 um
 (``scan_out[5]``, ``place3083`` to ``place3077``), which is also why
 placement ended at -90.0 ps (run record "Top, control section placement",
 where the cause was open). Global route's repair split the longest of them,
@@ -224,7 +224,7 @@ global route on the same floorplan and views, in a build folder of its own
      - +0.3 ps; 45 repeaters added on the eight returns
    * - global route: setup before / after repair
      - -94.4 / +9.1 ps
-     - -24.3 / +10.2 ps; 10 more repeaters
+     - -24.3 / +10.2 ps; 8 more repeaters
    * - global route: hold after repair
      - +14.8 ps, 740 hold buffers
      - +14.9 ps, 743 hold buffers
