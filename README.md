@@ -38,7 +38,7 @@ The top was built in it from placement to GDS at commit f31b53c, with the
 control section as a placement region, and its signoff run at 9ec930f
 fails one check: slew on three scan-return repeater inputs (0.416 ns
 against 0.32). The own checks on that top pass except the model check,
-whose port groups differ from flat timing by up to 21.0 ps because the
+whose port groups differ from flat timing by up to 21.0 ps, 15.0 ps of it since the
 section's registers came 15.8 ps ahead of the tiles' flops. Both causes are
 fixed in the flow (commits 11a29e8 and 31c6399) and judged through global
 route; the top has not yet been routed with them.
