@@ -8,12 +8,12 @@ control section with its two SRAMs. It has one clock, one synchronous reset and
 no parameters to set. Its port behaviour is specified in the Interface
 document and its arithmetic in the Datapath document.
 
-The figures in these notes come from the top's fifth pass on the tile after
-its timing ECO (run records "Top, fifth pass (control section's clock tree)"
-and "Tile clock tree, hand-built top", section Timing ECO), from both signoff
-runs on those databases, and from ``make handoff`` run once on them. The
-tables that name a database are written by ``make handoff-doc`` from those
-reports. The block is not signed off (see Known limits).
+The figures in these notes come from the clean ``make signoff`` run that
+signed the block off (run record "Clean make signoff": the tile's databases
+and signoff run at commit 9ec930f, the top's databases, signoff run and own
+checks at commit d8b6b67), and from ``make handoff`` run on its databases.
+The tables that name a database are written by ``make handoff-doc`` from
+those reports.
 
 Instantiation
 -------------
@@ -677,16 +677,8 @@ Chain lengths in flops, from the shift simulation through every chain (tile ``fi
 Known limits
 ------------
 
-- The block is not signed off until one ``make signoff`` from a clean
-  checkout passes at both levels with every own check. In that run the
-  tile has passed its signoff run; the top, placed with the control section
-  as a region, failed its signoff run on slew at three scan-return repeater
-  inputs (0.416 ns against 0.32), and the model check's port groups differed
-  from flat timing by up to 21.0 ps, since the section's registers came 15.8
-  ps ahead of the tiles' flops. Both are fixed in the flow and not yet
-  routed (run record "Clean make signoff"). The figures here are from the
-  fifth pass, whose placement left 774 of the section's registers outside
-  it; they will be replaced by those of the clean run.
+- The top's ``signoff run --release`` has not been run; the tile's has
+  passed (run record "Release runs").
 - The SRAM has no layout and a typical view only: its cells are empty in the
   GDS, and its timing, power and IR drop figures are estimates.
 - The block's views are measured against flat timing but held to no figure

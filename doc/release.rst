@@ -1,12 +1,13 @@
 Release notes
 =============
 
-This release of Sinopia-SDM hands the block ``sinopia_sdm`` and its tile
-``sdm_tile`` to chip integration. It is made from the top's fifth pass on the
-tile after its timing ECO (run records "Top, fifth pass (control section's
-clock tree)" and "Tile clock tree, hand-built top"), and it will be made
-again from the final ``make signoff`` run. The block is not signed off until
-that run passes at both levels (see Open items).
+This is release 1.0 of Sinopia-SDM. It hands the block ``sinopia_sdm`` and
+its tile ``sdm_tile`` to chip integration, made from the clean ``make
+signoff`` run that signed both levels off (run record "Clean make signoff":
+the tile's databases and signoff run at commit 9ec930f, the top's
+databases, signoff run, own checks and hand-off at commit d8b6b67). The
+design is that of commit d8b6b67; its RTL is the one frozen at commit
+96c680f.
 
 Contents
 --------
@@ -113,12 +114,16 @@ Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``f
 Open items
 ----------
 
+- The top's ``signoff run --release`` has not been run (about 1 h 45 min
+  here, after the recorded run); the tile's has passed with 28 checks
+  (run record "Release runs").
+- ``make signoff`` has not been run in one go from an empty build folder:
+  the run that signed the design off was carried across sessions on its
+  content hashes, and its record lists the commit that built each stage.
 - The SRAM has no layout and a typical timing view only, so its cells are
   empty in the GDS and its timing, power and IR drop figures are estimates.
+  Signoff counts each SRAM at 8.84 mW (its view's 5.84 mW and the 3 mW of
+  the limits file).
 - The block's own views are held to no figure against flat timing, and their
   agreement is stated in the Integration document, section Timing views.
-- ``make signoff`` has not yet passed end to end from a clean checkout:
-  the tile's part has passed (its ``--release`` run too), and the top's
-  signoff run failed on slew at three scan-return repeater inputs, whose
-  fix is not yet routed (run record "Clean make signoff"). This release
-  will be replaced by the one made from that run.
+- Three mutants survive that no port shows (run record "Bench, coverage and mutants").

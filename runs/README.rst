@@ -234,18 +234,36 @@ typical-only timing view and are estimates.
      - 0
      - not run
      - 
+   * - top, clean make signoff with both fixes (d8b6b67)
+     - clean_signoff
+     - signoff, PASS (29 checks)
+     - +40.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,898.6
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
-top has been routed to GDS six times, the first time through signoff's
+top has been routed to GDS seven times, the first time through signoff's
 checks with drc in a run of its own, the others through one whole run
-each; the sixth, in the clean make signoff, failed its run on slew. Slack figures of the routed rows are on
-extracted parasitics with propagated clocks. ``signoff.csv`` holds the
-figures of the last recorded signoff run of each level (the tile after its
-timing ECO, the top's fifth pass) and is written by ``signoff run
---record``; the clean run's tile runs recorded the same figures, and its
-top's failed run is not committed there.
+each; the sixth, in the clean make signoff, failed its run on slew, and
+the seventh, in the same make signoff with both fixes, passed. Slack
+figures of the routed rows are on extracted parasitics with propagated
+clocks. ``signoff.csv`` holds the figures of the last recorded signoff run
+of each level (both from the clean make signoff: the tile at 9ec930f, whose
+figures equal those of the tile signed off before, and the top at d8b6b67)
+and is written by ``signoff run --record``.
 
 The placed tile, from ``build/sdm_tile/place.odb`` (cells, taps and the M5
 supply straps; the west edge carries the symbol and decision pins):
 
 .. image:: sdm_tile_place.png
+
+The top of the clean make signoff (commit d8b6b67), from
+``build/sinopia_sdm/final.def``: the whole column, and the control section
+with tile 0 above it.
+
+.. image:: sinopia_sdm_clean_route.png
+
+.. image:: sinopia_sdm_clean_control.png

@@ -121,6 +121,49 @@ Where it stands
      -
      - not run
      - the top did not pass
+   * - top floorplan, placement (both fixes)
+     - d8b6b67
+     - 10 min at 4 threads
+     - 21,704 cells, 3,302 um2, setup +0.3 ps (ideal clocks); 45 scan-return
+       repeaters; all 4,195 registers in the section; database identical
+       byte for byte to the one judged at global route for the fixes
+   * - top clock tree
+     - d8b6b67
+     - 11 min
+     - 5,077 hold buffers
+   * - top global route and repair
+     - d8b6b67
+     - 12 min
+     - overflow 0; setup -24.5 / +14.7 ps, hold +2.1 / +13.6 ps before /
+       after repair; 743 hold buffers; 8 more scan-return repeaters;
+       registers at 580.2 / 612.5 / 629.5 ps (SS), tile pins 455.0 to 460.3;
+       database identical to the judged one
+   * - top detailed route
+     - d8b6b67
+     - 2 h 35 min at 11 threads
+     - 13,612 -> 1,730 -> 1,435 -> 35 -> 8 -> 8 -> 0 violations, 0
+       antennas; peak 13.5 GB
+   * - top final (extraction), GDS
+     - d8b6b67
+     - 3 min
+     - setup +34.7 ps at SS, hold +10.1 ps at FF (flow's extraction)
+   * - top signoff run (``-j 12``, ``--record``)
+     - d8b6b67
+     - 1 h 44 min, drc 6,226 s of it
+     - **SIGNOFF PASS**, 29 checks passed: setup +40.7 ps at SS, hold +7.0
+       ps at FF, worst slew 0.301 ns (limit 0.32), port skew 16.5 ps, clock
+       slew 21.9 ps, power 332.8 mW, IR drop 0.88% on VDD and 0.74% on VSS,
+       die 207,544 um2 under its goal of 207,600; figures recorded in
+       ``runs/signoff.csv``
+   * - own checks (``make -k own-checks``, beside the top's signoff run)
+     - d8b6b67
+     - 1 h 46 min
+     - all pass: scan shift, four-state, flat timing (six sessions), model
+       against flat (every group within 5.1 ps), clock tree, cells
+   * - floorplan and scan checks (``make tile-check top-check``)
+     - d8b6b67
+     - 2 min
+     - both pass on the placed databases
 
 Each tile database of the first clone (synthesis, floorplan, placement,
 tree, global route, detailed route, port-buffer ECO, timing ECO, final
@@ -229,7 +272,7 @@ global route on the same floorplan and views, in a build folder of its own
      - +14.8 ps, 740 hold buffers
      - +14.9 ps, 743 hold buffers
 
-Not yet run with the fix: detailed route, extraction, the signoff run.
+Routed with the fix in the fifth clone (section "Fifth clone: signed off").
 
 Failure: model against flat timing at the port groups
 -----------------------------------------------------
@@ -318,11 +361,81 @@ shifts its full length (tile 8 chains of 4,664 flops; top 8 chains of
 78,819 flops, 9,853 cycles each, 37 s of simulation), and no output is
 unknown from cycle 4 to 301 after the first reset cycle (18 s).
 
-Not yet run
------------
+Fifth clone: signed off
+-----------------------
 
-The top with both fixes from placement onwards (about 35 minutes to global
-route, 2 h 20 min of detailed route at 11 threads), its signoff run, the
-own checks and ``make handoff``; the tile's stages and signoff run are
-kept.
-The hand-off was not run on this top, whose signoff run did not pass.
+A fresh clone of commit d8b6b67 (both fixes, and only records and the
+README since) ran ``make signoff`` in the same build folder. It reused every
+tile stage, the tile's views and GDS and the tile's signoff run (same
+content; "a signoff run of the same content passed before"), and the top's
+floorplan and synthesis, and built the top again from placement, whose
+inputs the fixes had changed. Its placed and globally routed databases are
+identical byte for byte to the ones on which both fixes were judged. Once
+the top's signoff run had begun, the make was stopped and the same target
+started again at 12 jobs (``make signoff-top THREADS=12``; the thread count
+of signoff's jobs enters no stage's hash), with ``make -k own-checks``
+beside it.
+
+The top's signoff run, from its log:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 156 s
+  PASS  slack        36 of 36 items passed, 159 s
+  PASS  clocks       10 of 10 items passed, 718 s
+  PASS  power        3 of 3 items passed, 722 s
+  PASS  ir           2 of 2 items passed, 1021 s
+  PASS  mutants      2 of 2 items passed, 1181 s
+  PASS  lvs          7 of 7 items passed, 1590 s
+  PASS  drc          3 of 3 items passed, 6226 s
+          note: the deck ran on 439 of the die's 2193 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS sinopia_sdm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack at SS in the functional mode is +40.7 ps (``u_ctrl.force_exponent[0]_reg``
+to a clock gate's enable in the configuration block), hold +7.0 ps at FF
+(``u_ctrl.response_line[2]_reg`` to a staged weight's scan input). The
+worst slew is 0.301 ns at a logic pin (limit 0.32): the scan returns are
+off the list. Port skew is 16.5 ps of 47.05, clock slew 21.9 ps at TT.
+
+Own checks on this top (``make -k own-checks``, 1 h 46 min beside the
+signoff run), every one PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, six sessions
+     - func setup +5.4 ps at SS (inside tile 0), hold +7.0 ps at FF; shift
+       hold +20.2 / +11.8 / +7.0 ps at SS / TT / FF; every driver with
+       parasitics
+   * - model against flat
+     - every group within 5.1 ps in every session (limit 10): at func SS
+       ``sym_`` +4.3, ``dec_`` -2.2, ``llr_`` -2.3, ``ps_`` +2.2 / +2.9,
+       ``ld_`` +2.5, ``scan_`` +2.9 ps; shift SS ``scan_`` -5.1 ps; mean
+       clock arrival 562.82 flat against 561.97 with the views (SS), 422.10
+       against 423.82 (FF)
+   * - clock tree
+     - insertion 587.5 ps at SS (limit 595), skew 53.4 ps; FF 453.4 / 57.7
+       ps; tile flops 562.9 ps on the mean at SS, control section 562.0
+   * - cells
+     - tile 19.8% SLVT; top 28,320 own cells, 8.6% SLVT; utilization 87.4%
+       with the tiles and SRAMs
+   * - scan shift
+     - tile 8 chains of 583 flops; top 8 chains of 9,852 or 9,853 flops,
+       all shift their length with the expected polarity
+   * - four-state
+     - no output unknown in cycles 4 to 301 after the first reset cycle
+   * - floorplan and scan (``make tile-check top-check``)
+     - tile: placed utilization 63.1%, pins, partners, straps, 4,664 of
+       4,664 flops chained; top: 16 tiles, 0 of 4,195 registers outside the
+       section
+
+The branch stage of commit 31c6399 did what it was judged to do: the
+section's registers now arrive 0.9 ps before the tiles' flops on the mean
+at SS (562.0 against 562.9) and 1.8 ps after them at FF, against 15.8 and
+8.4 ps before them in the third clone. The insertion delay rose by 7.2 ps
+to 587.5 ps at SS, 7.5 ps under its limit, set by tile flops.

@@ -15,15 +15,15 @@ sdm_tile,timed_endpoints,19408
 sdm_tile,wire_length_um,183433
 sinopia_sdm,bench_cycles,13662
 sinopia_sdm,bench_symbols_per_cycle,16
-sinopia_sdm,cell_area_um2,3881.46
+sinopia_sdm,cell_area_um2,3898.56
 sinopia_sdm,core_area_um2,206085
 sinopia_sdm,die_area_um2,207544
 sinopia_sdm,excepted_endpoints,0
 sinopia_sdm,exceptions,2
-sinopia_sdm,hold_slack_ns,0.003983
+sinopia_sdm,hold_slack_ns,0.006999
 sinopia_sdm,period_ns,0.941
-sinopia_sdm,power_mw,332.612
-sinopia_sdm,setup_slack_ns,0.037517
+sinopia_sdm,power_mw,332.778
+sinopia_sdm,setup_slack_ns,0.040679
 sinopia_sdm,synth_cells,20177
 sinopia_sdm,timed_endpoints,28554
-sinopia_sdm,wire_length_um,192797
+sinopia_sdm,wire_length_um,198803

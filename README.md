@@ -19,67 +19,57 @@ two 64x64 SRAMs and the clock and broadcast distribution.
 The routed tile (147.96 x 73.98 um) with its hand-built clock tree, port
 buffers and timing ECO.
 
-![routed top, control section and tile 0](runs/sinopia_sdm_region_route_control.png)
+![routed top, control section and tile 0](runs/sinopia_sdm_clean_control.png)
 
-The routed top's control section (161.08 um wide) with tile 0 above it, from
-the clean run (commit f31b53c, the section placed as a region); the fifth
-pass's whole column is in `runs/sinopia_sdm_pass5_route.png`.
+The routed top's control section (161.08 um wide) with tile 0 above it,
+from the clean run that signed the design off (commit d8b6b67); the whole
+column is in `runs/sinopia_sdm_clean_route.png`.
 
 ## Status
 
-The design is not yet signed off. Sign-off is one `make signoff` from a
-clean checkout that gives SIGNOFF PASS at both levels with every own check
-passing; that run is carried across sessions on its content hashes
-(`runs/clean_signoff.rst`). In it the tile is signed off: every tile
-database rebuilt from synthesis is identical byte for byte to the tile
-signed off before, and its signoff run at commit 9ec930f ends in SIGNOFF
-PASS with 27 checks (its `--release` run too, with 28: `runs/release.rst`).
-The top was built in it from placement to GDS at commit f31b53c, with the
-control section as a placement region, and its signoff run at 9ec930f
-fails one check: slew on three scan-return repeater inputs (0.416 ns
-against 0.32). The own checks on that top pass except the model check,
-whose port groups differ from flat timing by up to 21.0 ps, 15.0 ps of it since the
-section's registers came 15.8 ps ahead of the tiles' flops. Both causes are
-fixed in the flow (commits 11a29e8 and 31c6399) and judged through global
-route; the top has not yet been routed with them.
+The design is signed off. One `make signoff` from a clean checkout gave
+SIGNOFF PASS at both levels, with the die-area goals met, and every own
+check passing (run record `runs/clean_signoff.rst`). That run was carried
+across sessions on its content hashes in one build folder: the tile's
+stages and its signoff run were built at commits 3ee8e93 to 9ec930f and
+reused unchanged by the last clone, commit d8b6b67, which built the top
+from placement to GDS, ran its signoff run and the own checks, and made
+the hand-off. Release 1.0 is that design (section Release 1.0).
 
 The figures below are from that run: the tile's databases with its signoff
-run at 9ec930f, the top of f31b53c with its signoff run and own checks at
-9ec930f. The pass-by-pass history is in `runs/README.rst`.
+run at 9ec930f, the top's databases, signoff run and own checks at
+d8b6b67. The pass-by-pass history is in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, hold at FF | 941 ps, uncertainty 28 / 8 ps | tile: setup +0.49 ps, hold +7.3 ps; top, tiles by their views: setup +23.5 ps (`scan_out[6]`), hold +9.9 ps (signoff) | clean run: tile 9ec930f, top f31b53c |
-| Flat timing across the hierarchy | every mode at SS, TT and FF | func: setup +5.1 ps at SS, hold +7.3 ps at FF; shift: hold +21.4 / +13.8 / +7.3 ps at SS / TT / FF, every register timed | clean run, own checks 9ec930f |
-| Tile views against flat timing | 10 ps at every tile port | **missed**: port groups (`sym_`, `dec_`, `llr_`, `scan_`) up to +21.0 / -18.8 ps at SS, 15.0 ps of it the difference of the two sessions' mean clock arrival; every other group within 2.9 ps; fix 31c6399 not yet routed | clean run, own checks 9ec930f |
-| Port budgets | symbols 425 ps in, LLRs 375 ps out, decisions 612 ps out | pass (signoff slack); decision port 170.4 ps setup slack at SS (flat) | clean run |
-| Insertion delay | 350 ps in a tile, 595 ps to any flop | tile 172.0 ps at SS (alone); 580.3 ps at SS to any flop, 447.0 ps at FF | clean run, own checks 9ec930f |
-| Skew | 80 ps in a tile, 100 ps overall | tile 36.1 ps; overall 64.7 ps at SS, 62.5 ps at FF | clean run, own checks 9ec930f |
+| Clock at SS 0.63 V 100 C, hold at FF | 941 ps, uncertainty 28 / 8 ps | tile: setup +0.49 ps, hold +7.3 ps; top, tiles by their views: setup +40.7 ps, hold +7.0 ps (signoff) | clean run: tile 9ec930f, top d8b6b67 |
+| Flat timing across the hierarchy | every mode at SS, TT and FF | func: setup +5.4 ps at SS, hold +7.0 ps at FF; shift: hold +20.2 / +11.8 / +7.0 ps at SS / TT / FF, every register timed | clean run, own checks d8b6b67 |
+| Tile views against flat timing | 10 ps at every tile port | every port group within 5.1 ps in both modes at SS, TT and FF (worst `scan_` -5.1 ps, shift SS) | clean run, own checks d8b6b67 |
+| Port budgets | symbols 425 ps in, LLRs 375 ps out, decisions 612 ps out | pass (signoff slack); port skew 16.5 of 47.05 ps | clean run, top d8b6b67 |
+| Insertion delay | 350 ps in a tile, 595 ps to any flop | tile 172.0 ps at SS (alone); 587.5 ps at SS to any flop, 453.4 ps at FF | clean run, own checks d8b6b67 |
+| Skew | 80 ps in a tile, 100 ps overall | tile 36.1 ps; overall 53.4 ps at SS, 57.7 ps at FF | clean run, own checks d8b6b67 |
 | Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | signoff bench, both levels |
 | Latency | at most 8 cycles to decisions, 14 to LLRs | 7 and 13, checked in every bench cycle | bench |
 | Tile outline | twice as wide as tall, 58% at start, at most 10,950 um2 | 147.96 x 73.98 um (10,946 um2), 58.0% at start, 66.9% routed | clean run, tile |
-| Block outline | channels at most 10 um, at most 207,600 um2 | 161.08 x 1,288.44 um (207,542 um2), channels 3.78 um | clean run, top |
+| Block outline | channels at most 10 um, at most 207,600 um2 | 161.08 x 1,288.44 um (207,544 um2), channels 3.78 um | clean run, top d8b6b67 |
 | Routing layers | tile M1 to M5, block to M7 | as limited; routing, DRC and LVS pass at both levels (signoff) | clean run |
-| SLVT share | at most 35% at each level | tile 19.8%, top 8.3% of its own cells | clean run, own checks 9ec930f |
-| Size | planned 27,000 a tile and 17,000 in control; signoff holds synthesis to 1.5 times the limits' cells | tile 44,928 synthesized, 53,751 routed; control 20,177 synthesized, top 28,497 own cells routed | clean run |
+| SLVT share | at most 35% at each level | tile 19.8%, top 8.6% of its own cells | clean run, own checks d8b6b67 |
+| Size | planned 27,000 a tile and 17,000 in control; signoff holds synthesis to 1.5 times the limits' cells | tile 44,928 synthesized, 53,751 routed; control 20,177 synthesized, top 28,320 own cells routed | clean run |
 | CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | `runs/tile_candidates.rst` |
-| Static IR drop | 3% per rail, 1.5% a level, each SRAM at 3 mW | tile 0.49% on VDD, 0.78% on VSS; top 0.87% on VDD, 0.74% on VSS (each SRAM counted at 8.84 mW) | clean run |
-| Power | none | 332.9 mW for the block, 19.2 mW a tile (signoff) | clean run |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.56% and 98.87%; 29 of 30, 18 of 20 | `runs/verification.rst` |
-| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27; `--release` 28); top **FAIL** on slew (3 pins), 28 other checks pass (drc, lvs, slack, ir among them) | `runs/clean_signoff.rst` |
+| Static IR drop | 3% per rail, 1.5% a level, each SRAM at 3 mW | tile 0.49% on VDD, 0.78% on VSS; top 0.88% on VDD, 0.74% on VSS (each SRAM counted at 8.84 mW) | clean run |
+| Power | none | 332.8 mW for the block, 19.2 mW a tile (signoff) | clean run |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.56% and 98.87%; 29 of 30, 18 of 20 | signoff, both levels; `runs/verification.rst` |
+| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27 checks; `--release` 28), top PASS (29 checks) | `runs/clean_signoff.rst` |
 
 ### Open items
 
-- The top with the scan-return fix (11a29e8: every wire of a chain's
-  return split to 150 um at most; placement -90.0 -> +0.3 ps) and the
-  control branch's extra stage (31c6399: section 598.8 -> 612.5 ps at SS
-  against about 612.4 for the tiles' flops, at global route) needs its
-  detailed route (about 2 h 20 min at 11 threads), its signoff run, the
-  own checks and `make handoff`, in the same build folder; the tile's
-  stages and signoff run are kept. The model check's port groups are
-  expected to agree within about 8 ps then, which only that run can show.
-- Release 1.0 (`signoff run --release` at the top, the hand-off from the
-  signed-off databases, the release notes) waits for the top's pass.
+- The top's `signoff run --release` has not been run: on this machine it
+  takes about 1 h 45 min at 12 jobs (drc most of it), and it must follow
+  the recorded run, whose figures it compares. The tile's has passed.
+- `make signoff` on the release commit from a clean checkout and an empty
+  build folder, in one go, has not been run: the run that signed the design
+  off was carried across five clones and sessions on its content hashes
+  (about ten hours of stages).
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
@@ -87,8 +77,33 @@ run at 9ec930f, the top of f31b53c with its signoff run and own checks at
   estimates. Signoff counts each SRAM at its Liberty view's 5.84 mW plus the
   3 mW of the limits file, more than the 3 mW of the specification.
 - The block's own views (`make handoff`) are measured against flat timing
-  and held to no figure (`doc/integration.rst`, Timing views); they were
-  last made from the fifth pass.
+  and held to no figure (`doc/integration.rst`, Timing views).
+
+## Release 1.0
+
+Release 1.0 is the design at commit d8b6b67, the commit whose clean
+`make signoff` signed off both levels; commits after it change only this
+README, `doc/` and `runs/`. Its RTL is the one frozen at commit 96c680f.
+It hands the chip team, from `make handoff` on that run's databases, the
+tile as a hard macro and the block as a whole: LEF, GDS, netlist, SPEF and
+Liberty at SS, TT and FF, and standalone SDC of both modes at each corner,
+listed with their sha256 and sources in `build/handoff/MANIFEST`. The
+release notes (`doc/release.rst`) give the contents and figures, the
+integration notes (`doc/integration.rst`) the pins, clocking, budgets,
+power, reset and scan.
+
+To rebuild it: check out the commit, link `build/` to an empty folder, run
+`make signoff` (about ten hours of stages at 8 threads, then both signoff
+runs, the own checks and the hand-off), then `make handoff-doc`, which
+writes the tables of both notes from that run's reports.
+
+Run for the release: both levels' signoff runs with `--record` (SIGNOFF
+PASS, 27 and 29 checks), the tile's `signoff run --release` (SIGNOFF PASS,
+28 checks, its 14 figures equal to the recorded run's; `runs/release.rst`),
+every own check, the floorplan and scan checks, and the hand-off with the
+check of the block's Liberty against flat timing. Not run: the top's
+`signoff run --release`, and `make signoff` in one go from an empty build
+folder (see Open items).
 
 ## Use
 
