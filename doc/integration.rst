@@ -120,23 +120,23 @@ The hand-off was made from these databases (sha256, first 12 digits):
    * - ``build/sdm_tile/final.odb``
      - 59c7820e3b84
    * - ``build/sdm_tile/views/sdm_tile.gds``
-     - 457778454a05
+     - 52aadd4512a6
    * - ``build/sdm_tile/views/sdm_tile.spef``
-     - 933af9daa912
+     - 33e950663d72
    * - ``build/sdm_tile/views/sdm_tile.v``
      - 6886323781c4
    * - ``build/sinopia_sdm/final.def``
-     - 2603709c11c7
+     - dfecf998ad0b
    * - ``build/sinopia_sdm/final.odb``
-     - 963f5e931045
+     - 20b8c101a859
    * - ``build/sinopia_sdm/final.v``
-     - 614fdbe5496e
+     - d6524e26caa2
    * - signoff run of ``sdm_tile``
      - PASS
    * - signoff run of ``sinopia_sdm``
      - PASS
    * - commit of the hand-off
-     - 498e75422821
+     - d8b6b67eb626
 
 .. end generated views
 
@@ -152,7 +152,7 @@ and the control section. Offsets below are pin centres.
 
 .. begin generated block-pins
 
-From the abstracts in the hand-off (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045).
+From the abstracts in the hand-off (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 20b8c101a859).
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ the west edge at the same offsets in every tile.
 
 .. begin generated tile-chain-pins
 
-From the abstracts in the hand-off (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045).
+From the abstracts in the hand-off (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 20b8c101a859).
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ the mean over the top's own registers alone.
 
 .. begin generated clock
 
-Clock arrival at the flops in ps, the mean of early and late arrival, flat with the tiles by their netlists and SPEF, functional mode (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045; own clock check):
+Clock arrival at the flops in ps, the mean of early and late arrival, flat with the tiles by their netlists and SPEF, functional mode (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 20b8c101a859; own clock check):
 
 .. list-table::
    :header-rows: 1
@@ -301,35 +301,35 @@ Clock arrival at the flops in ps, the mean of early and late arrival, flat with 
      - SS
      - FF
    * - Tile clock pins
-     - 401.2 to 411.6
-     - 307.9 to 317.7
+     - 400.4 to 416.3
+     - 307.0 to 322.1
    * - Tile flops, earliest / latest / mean
-     - 535.6 / 583.2 / 560.8
-     - 396.6 / 449.3 / 419.8
+     - 534.8 / 587.5 / 562.9
+     - 395.7 / 453.4 / 422.0
    * - Control and top flops, earliest / latest / mean
-     - 518.2 / 579.0 / 556.0
-     - 387.1 / 440.1 / 419.8
+     - 534.2 / 577.6 / 562.0
+     - 398.4 / 436.0 / 423.8
    * - All flops, earliest / latest / mean
-     - 518.2 / 583.2 / 560.6
-     - 387.1 / 449.3 / 419.8
+     - 534.2 / 587.5 / 562.8
+     - 395.7 / 453.4 / 422.1
    * - Insertion delay to any flop (limit 595 at SS)
-     - 583.2
-     - 449.3
+     - 587.5
+     - 453.4
    * - Skew over all flops (limit 100)
-     - 65.0
-     - 62.2
+     - 53.4
+     - 57.7
    * - Inside a tile, insertion / skew (limits 350 / 80)
-     - 171.6 / 36.1
-     - 131.6 / 42.3
+     - 171.2 / 36.1
+     - 131.3 / 42.3
    * - Decision registers from the mean (within 30)
-     - -19.4 to -7.8
-     - -13.5 to -3.0
+     - -22.4 to -5.8
+     - -16.7 to +2.7
    * - SRAM clock pins
-     - 576.3 to 576.9
-     - 437.4 to 437.9
+     - 585.4 to 586.4
+     - 447.6 to 448.5
    * - Mean with the tiles as views (signoff)
-     - 556.0
-     - 419.8
+     - 562.0
+     - 423.8
 
 .. end generated clock
 
@@ -392,7 +392,7 @@ its setup slack at SS.
 
 .. begin generated port-slack
 
-Worst setup / hold slack in ps over each group of ports (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045; ``make handoff``). The mean clock arrival is 560.6 ps at SS and 419.8 ps at FF. The decision port's margin is 166.7 ps of setup slack at functional SS.
+Worst setup / hold slack in ps over each group of ports (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 20b8c101a859; ``make handoff``). The mean clock arrival is 562.8 ps at SS and 422.1 ps at FF. The decision port's margin is 167.8 ps of setup slack at functional SS.
 
 .. list-table::
    :header-rows: 1
@@ -404,55 +404,55 @@ Worst setup / hold slack in ps over each group of ports (tile ``final.odb`` 59c7
      - Shift, SS
      - Shift, FF
    * - sym_data
-     - 55.3 / 79.0
-     - 268.4 / 9.7
-     - 9114.3 / 79.0
-     - 9327.5 / 9.7
+     - 36.7 / 79.0
+     - 262.4 / 10.8
+     - 9095.7 / 79.0
+     - 9321.4 / 10.8
    * - sym_valid, ovh, sof
-     - 97.0 / 128.4
-     - 269.3 / 34.2
-     - 9156.0 / 128.4
-     - 9328.3 / 34.2
+     - 110.3 / 124.8
+     - 284.9 / 33.3
+     - 9169.3 / 124.8
+     - 9343.9 / 33.3
    * - dec_data
-     - 166.7 / 87.6
-     - 227.6 / 38.0
-     - 9225.7 / 87.6
-     - 9286.6 / 38.0
+     - 167.8 / 88.0
+     - 225.5 / 34.6
+     - 9226.8 / 88.0
+     - 9284.5 / 34.6
    * - dec_valid
-     - 158.8 / 106.9
-     - 224.8 / 56.1
-     - 9217.8 / 106.9
-     - 9283.8 / 56.1
+     - 141.0 / 124.2
+     - 217.3 / 59.1
+     - 9200.0 / 124.2
+     - 9276.4 / 59.1
    * - llr_data
-     - 186.9 / 94.3
-     - 353.9 / 54.7
-     - 9245.9 / 94.3
-     - 9412.9 / 54.7
+     - 124.2 / 93.7
+     - 321.4 / 50.9
+     - 9183.1 / 93.7
+     - 9380.4 / 50.9
    * - llr_valid, resp
-     - 241.8 / 162.0
-     - 380.9 / 88.0
-     - 9300.8 / 162.0
-     - 9439.9 / 88.0
+     - 227.2 / 171.0
+     - 377.6 / 82.4
+     - 9286.2 / 171.0
+     - 9436.5 / 82.4
    * - rst_n
-     - 93.6 / 115.2
-     - 261.4 / 34.7
-     - 9197.6 / 115.2
-     - 9365.4 / 34.7
+     - 93.9 / 111.9
+     - 266.7 / 30.3
+     - 9197.9 / 111.9
+     - 9370.7 / 30.3
    * - scan_en
      - untimed
      - untimed
      - untimed
      - untimed
    * - scan_in
-     - 65.6 / 86.7
-     - 247.7 / 22.3
-     - 7594.6 / 86.7
-     - 7776.6 / 22.3
+     - 66.0 / 100.1
+     - 250.3 / 21.7
+     - 7595.0 / 100.1
+     - 7779.3 / 21.7
    * - scan_out
-     - 190.0 / 480.3
-     - 379.8 / 326.5
-     - 7299.0 / 480.3
-     - 7488.8 / 326.5
+     - 124.8 / 509.4
+     - 346.8 / 350.4
+     - 7233.8 / 509.4
+     - 7455.8 / 350.4
 
 .. end generated port-slack
 
@@ -482,7 +482,7 @@ within the figure given, at those tile pins and at the mean clock arrival.
 
 .. begin generated model-agreement
 
-The block's views against flat timing, view minus flat in ps, worst setup / hold difference in each group, the number of ports more than 10 ps apart and of checks in only one session (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045; ``make handoff``). The interface netlists agree with the full flat design within 0.11 ps, and the input arrivals of the standalone constraints with the working ones within 0.00 ps.
+The block's views against flat timing, view minus flat in ps, worst setup / hold difference in each group, the number of ports more than 10 ps apart and of checks in only one session (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 20b8c101a859; ``make handoff``). The interface netlists agree with the full flat design within 0.14 ps, and the input arrivals of the standalone constraints with the working ones within 0.00 ps.
 
 .. list-table::
    :header-rows: 1
@@ -494,35 +494,35 @@ The block's views against flat timing, view minus flat in ps, worst setup / hold
      - Shift, SS
      - Shift, FF
    * - sym_data
-     - +4.0 / +2.3 (0 over, 0 alone)
-     - +2.0 / +1.1 (0 over, 0 alone)
-     - +4.0 / +2.3 (0 over, 0 alone)
-     - +2.0 / +1.1 (0 over, 0 alone)
+     - +3.9 / +2.1 (0 over, 0 alone)
+     - +1.9 / +1.0 (0 over, 0 alone)
+     - +3.9 / +2.1 (0 over, 0 alone)
+     - +1.9 / +1.0 (0 over, 0 alone)
    * - sym_valid, ovh, sof
-     - +2.1 / +0.9 (0 over, 0 alone)
+     - +2.0 / +0.9 (0 over, 0 alone)
      - +0.6 / +0.5 (0 over, 0 alone)
-     - +2.1 / +0.9 (0 over, 0 alone)
+     - +1.9 / +0.9 (0 over, 0 alone)
      - +0.6 / +0.5 (0 over, 0 alone)
    * - dec_data
-     - -0.8 / +5.0 (0 over, 0 alone)
-     - +0.8 / +2.4 (0 over, 0 alone)
-     - -0.8 / +5.0 (0 over, 0 alone)
-     - +0.8 / +2.4 (0 over, 0 alone)
+     - -0.7 / +5.0 (0 over, 0 alone)
+     - +0.2 / +2.2 (0 over, 0 alone)
+     - -0.7 / +5.0 (0 over, 0 alone)
+     - +0.2 / +2.2 (0 over, 0 alone)
    * - dec_valid
-     - -1.5 / +2.9 (0 over, 0 alone)
-     - +0.6 / +0.2 (0 over, 0 alone)
-     - -1.5 / +2.9 (0 over, 0 alone)
-     - +0.6 / +0.2 (0 over, 0 alone)
+     - -0.7 / +2.7 (0 over, 0 alone)
+     - +0.1 / +0.7 (0 over, 0 alone)
+     - -0.7 / +2.7 (0 over, 0 alone)
+     - +0.1 / +0.7 (0 over, 0 alone)
    * - llr_data
-     - -1.2 / +5.1 (0 over, 0 alone)
-     - -0.4 / +2.5 (0 over, 0 alone)
-     - -1.2 / +5.1 (0 over, 0 alone)
-     - -0.4 / +2.5 (0 over, 0 alone)
+     - -1.1 / +5.1 (0 over, 0 alone)
+     - +0.9 / +2.4 (0 over, 0 alone)
+     - -1.1 / +5.1 (0 over, 0 alone)
+     - +0.9 / +2.4 (0 over, 0 alone)
    * - llr_valid, resp
-     - -0.7 / +3.0 (0 over, 0 alone)
-     - +0.1 / +0.8 (0 over, 0 alone)
-     - -0.7 / +3.0 (0 over, 0 alone)
-     - +0.1 / +0.8 (0 over, 0 alone)
+     - -7.7 / +9.5 (0 over, 0 alone)
+     - -3.3 / +3.9 (0 over, 0 alone)
+     - -7.7 / +9.5 (0 over, 0 alone)
+     - -3.4 / +3.9 (0 over, 0 alone)
    * - rst_n
      - +2.0 / +0.9 (0 over, 0 alone)
      - +0.6 / +0.5 (0 over, 0 alone)
@@ -534,15 +534,15 @@ The block's views against flat timing, view minus flat in ps, worst setup / hold
      - untimed
      - untimed
    * - scan_in
-     - +2.0 / +1.4 (0 over, 0 alone)
-     - +0.6 / +1.2 (0 over, 0 alone)
-     - +2.0 / +1.4 (0 over, 0 alone)
-     - +0.6 / +1.2 (0 over, 0 alone)
+     - +1.9 / +1.1 (0 over, 0 alone)
+     - +0.5 / +0.8 (0 over, 0 alone)
+     - +1.9 / +1.1 (0 over, 0 alone)
+     - +0.5 / +0.8 (0 over, 0 alone)
    * - scan_out
-     - +3.7 / +4.1 (0 over, 0 alone)
-     - +4.0 / +1.7 (0 over, 0 alone)
-     - +3.7 / +4.1 (0 over, 0 alone)
-     - +4.0 / +1.7 (0 over, 0 alone)
+     - +3.3 / +4.2 (0 over, 0 alone)
+     - +3.7 / +1.6 (0 over, 0 alone)
+     - +3.3 / +4.2 (0 over, 0 alone)
+     - +3.7 / +1.6 (0 over, 0 alone)
 
 .. end generated model-agreement
 
@@ -572,7 +572,7 @@ counts for it, so SRAM power and the top's IR drop are estimates.
 
 .. begin generated power
 
-Power at TT on the sustained workload, and static IR drop per rail of each level from its own pins (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045; signoff runs). The block's power holds 325.2 mW of tiles and SRAMs and 7.4 mW of the top's own cells. The top's worst drop is at u_ctrl.u_accumulator.g_sram[1].u_sram.u_macro.
+Power at TT on the sustained workload, and static IR drop per rail of each level from its own pins (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 20b8c101a859; signoff runs). The block's power holds 325.2 mW of tiles and SRAMs and 7.5 mW of the top's own cells. The top's worst drop is at sram_clock_1.
 
 .. list-table::
    :header-rows: 1
@@ -589,8 +589,8 @@ Power at TT on the sustained workload, and static IR drop per rail of each level
      - 0.78% (5.4 mV)
      - 1.5%
    * - ``sinopia_sdm``, whole block
-     - 332.6
-     - 0.83% (5.8 mV)
+     - 332.8
+     - 0.88% (6.1 mV)
      - 0.74% (5.2 mV)
      - 1.5%
    * - Each SRAM, as counted
@@ -620,7 +620,7 @@ back inverted. ``scan_en`` must be held at 0 in functional mode.
 
 .. begin generated scan
 
-Chain lengths in flops, from the shift simulation through every chain (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045; own scan check, pass):
+Chain lengths in flops, from the shift simulation through every chain (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 20b8c101a859; own scan check, pass):
 
 .. list-table::
    :header-rows: 1

@@ -47,23 +47,23 @@ The hand-off was made from these databases (sha256, first 12 digits):
    * - ``build/sdm_tile/final.odb``
      - 59c7820e3b84
    * - ``build/sdm_tile/views/sdm_tile.gds``
-     - 457778454a05
+     - 52aadd4512a6
    * - ``build/sdm_tile/views/sdm_tile.spef``
-     - 933af9daa912
+     - 33e950663d72
    * - ``build/sdm_tile/views/sdm_tile.v``
      - 6886323781c4
    * - ``build/sinopia_sdm/final.def``
-     - 2603709c11c7
+     - dfecf998ad0b
    * - ``build/sinopia_sdm/final.odb``
-     - 963f5e931045
+     - 20b8c101a859
    * - ``build/sinopia_sdm/final.v``
-     - 614fdbe5496e
+     - d6524e26caa2
    * - signoff run of ``sdm_tile``
      - PASS
    * - signoff run of ``sinopia_sdm``
      - PASS
    * - commit of the hand-off
-     - 498e75422821
+     - d8b6b67eb626
 
 .. end generated views
 
@@ -72,7 +72,7 @@ Figures
 
 .. begin generated targets
 
-Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 963f5e931045):
+Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 20b8c101a859):
 
 .. list-table::
    :header-rows: 1
@@ -83,22 +83,22 @@ Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``f
      - Measured
    * - Clock, SS 0.63 V 100 C
      - 941 ps
-     - setup +37.5 ps, hold +4.0 ps at FF (top, tiles as views); tile +0.5 / +7.3 ps
+     - setup +40.7 ps, hold +7.0 ps at FF (top, tiles as views); tile +0.5 / +7.3 ps
    * - Insertion delay to any flop
      - 595 ps at SS
-     - 583.2 ps at SS, 449.3 ps at FF (flat)
+     - 587.5 ps at SS, 453.4 ps at FF (flat)
    * - Skew overall
      - 100 ps
-     - 65.0 ps at SS, 62.2 ps at FF (flat)
+     - 53.4 ps at SS, 57.7 ps at FF (flat)
    * - Insertion and skew in a tile
      - 350 ps, 80 ps
-     - 171.6 ps, 36.1 ps at SS
+     - 171.2 ps, 36.1 ps at SS
    * - Decision output
      - 612 ps after the mean
-     - setup slack 166.7 ps at SS (flat)
+     - setup slack 167.8 ps at SS (flat)
    * - Static IR drop per rail
      - 3%, 1.5% a level
-     - tile 0.78%, top 0.83%
+     - tile 0.78%, top 0.88%
    * - Throughput
      - 16 symbols per cycle
      - 16

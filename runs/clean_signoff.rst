@@ -164,6 +164,11 @@ Where it stands
      - d8b6b67
      - 2 min
      - both pass on the placed databases
+   * - hand-off (``make -j3 handoff``, then ``make handoff-doc``)
+     - d8b6b67
+     - 28 min
+     - 31 files with their manifest; the block's Liberty against flat
+       timing: every port group within 9.5 ps
 
 Each tile database of the first clone (synthesis, floorplan, placement,
 tree, global route, detailed route, port-buffer ECO, timing ECO, final
@@ -439,3 +444,12 @@ section's registers now arrive 0.9 ps before the tiles' flops on the mean
 at SS (562.0 against 562.9) and 1.8 ps after them at FF, against 15.8 and
 8.4 ps before them in the third clone. The insertion delay rose by 7.2 ps
 to 587.5 ps at SS, 7.5 ps under its limit, set by tile flops.
+
+The hand-off (``make -j3 handoff``, 28 min, after the signoff run had
+passed) wrote the views of both levels, 31 files, into ``build/handoff``
+with their manifest at commit d8b6b67; ``make handoff-doc`` then wrote the
+generated tables of the integration and release notes from the same
+reports. The block's Liberty against flat timing at its ports (stated, not
+judged): worst ``llr_valid`` and ``resp``, -7.7 ps setup and +9.5 ps hold
+at SS in both modes, every other group within 5.1 ps; the interface
+netlists agree with the full flat design within 0.14 ps.

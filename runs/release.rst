@@ -44,3 +44,11 @@ configured), ``rebuilt`` (no committed view is listed for comparison with a
 rebuilt one), ``antenna`` (ASAP7 has no antenna rules), ``macros`` and
 ``levels`` (the tile holds no macro), ``faults`` (no planted fault is
 listed).
+
+sinopia_sdm
+-----------
+
+Not run yet. The top's release run must follow its recorded run, whose
+figures it compares; that run (commit d8b6b67, run record "Clean make
+signoff") took 1 h 44 min at 12 jobs, drc 6,226 s of it, and its release
+run, which repeats every check, did not fit in the same working session.

@@ -45,7 +45,7 @@ d8b6b67. The pass-by-pass history is in `runs/README.rst`.
 | Clock at SS 0.63 V 100 C, hold at FF | 941 ps, uncertainty 28 / 8 ps | tile: setup +0.49 ps, hold +7.3 ps; top, tiles by their views: setup +40.7 ps, hold +7.0 ps (signoff) | clean run: tile 9ec930f, top d8b6b67 |
 | Flat timing across the hierarchy | every mode at SS, TT and FF | func: setup +5.4 ps at SS, hold +7.0 ps at FF; shift: hold +20.2 / +11.8 / +7.0 ps at SS / TT / FF, every register timed | clean run, own checks d8b6b67 |
 | Tile views against flat timing | 10 ps at every tile port | every port group within 5.1 ps in both modes at SS, TT and FF (worst `scan_` -5.1 ps, shift SS) | clean run, own checks d8b6b67 |
-| Port budgets | symbols 425 ps in, LLRs 375 ps out, decisions 612 ps out | pass (signoff slack); port skew 16.5 of 47.05 ps | clean run, top d8b6b67 |
+| Port budgets | symbols 425 ps in, LLRs 375 ps out, decisions 612 ps out | pass (signoff slack); decision port 167.8 ps setup slack at SS (flat); port skew 16.5 of 47.05 ps | clean run, top d8b6b67 |
 | Insertion delay | 350 ps in a tile, 595 ps to any flop | tile 172.0 ps at SS (alone); 587.5 ps at SS to any flop, 453.4 ps at FF | clean run, own checks d8b6b67 |
 | Skew | 80 ps in a tile, 100 ps overall | tile 36.1 ps; overall 53.4 ps at SS, 57.7 ps at FF | clean run, own checks d8b6b67 |
 | Throughput | 16 symbols per cycle | 16 (bench figure `symbols_per_cycle`) | signoff bench, both levels |
@@ -100,8 +100,9 @@ writes the tables of both notes from that run's reports.
 Run for the release: both levels' signoff runs with `--record` (SIGNOFF
 PASS, 27 and 29 checks), the tile's `signoff run --release` (SIGNOFF PASS,
 28 checks, its 14 figures equal to the recorded run's; `runs/release.rst`),
-every own check, the floorplan and scan checks, and the hand-off with the
-check of the block's Liberty against flat timing. Not run: the top's
+every own check, the floorplan and scan checks, and the hand-off (31 files), whose check of the block's Liberty against
+flat timing finds every port group within 9.5 ps (worst: `llr_valid` and
+`resp`, hold at SS; stated, not held to a figure). Not run: the top's
 `signoff run --release`, and `make signoff` in one go from an empty build
 folder (see Open items).
 
