@@ -50,5 +50,5 @@ sinopia_sdm
 
 Not run yet. The top's release run must follow its recorded run, whose
 figures it compares; that run (commit d8b6b67, run record "Clean make
-signoff") took 1 h 44 min at 12 jobs, drc 6,226 s of it, and its release
-run, which repeats every check, did not fit in the same working session.
+signoff") took 1 h 44 min at 12 jobs, drc 6,226 s of it, and a release
+run repeats every check; it is the next run on that build folder.
