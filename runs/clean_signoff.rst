@@ -453,3 +453,10 @@ reports. The block's Liberty against flat timing at its ports (stated, not
 judged): worst ``llr_valid`` and ``resp``, -7.7 ps setup and +9.5 ps hold
 at SS in both modes, every other group within 5.1 ps; the interface
 netlists agree with the full flat design within 0.14 ps.
+
+A last ``make signoff`` in the same clone, after the hand-off, found every
+stage and both signoff runs done by content ("a signoff run of the same
+content passed before" for each level), ran the scan shift and four-state
+simulations again (58 s and 20 s), judged the kept flat-timing, model,
+clock and cell reports again (all PASS), rewrote the manifest, and ended
+with exit status 0 after 4 minutes.
