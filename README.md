@@ -115,7 +115,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench, coverage and mutants (beside the tile's placement), the tile through placement, the floorplan and scan check, and `signoff --early` on both levels; 2,049 s on a clean clone of commit 11a29e8, with the top placed on the early views and held to the floorplan check |
+| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench, coverage and mutants (beside the tile's placement), the tile through placement, the floorplan and scan check, and `signoff --early` on both levels; 2,256 s on a clean clone of commit fb2fc0a (empty HOME, run beside the hand-off), with the top placed on the early views and held to the floorplan check |
 | `make cases` | stimulus and expected outputs of every bench run, from the reference model |
 | `make bench` | the bench on the RTL with Verilator, outside signoff |
 | `make tile-place`, `make top-place` | each level through placement; every stage saves a database under `build/` |
