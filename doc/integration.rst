@@ -677,8 +677,6 @@ Chain lengths in flops, from the shift simulation through every chain (tile ``fi
 Known limits
 ------------
 
-- The top's ``signoff run --release`` has not been run; the tile's has
-  passed (run record "Release runs").
 - The SRAM has no layout and a typical view only: its cells are empty in the
   GDS, and its timing, power and IR drop figures are estimates.
 - The block's views are measured against flat timing but held to no figure

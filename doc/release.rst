@@ -111,12 +111,19 @@ Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``f
 
 .. end generated targets
 
+Release runs
+------------
+
+``signoff run --release`` passed at both levels on the databases listed
+above, each in a folder of its own after the recorded run: ``sdm_tile``
+SIGNOFF PASS with 28 checks, ``sinopia_sdm`` SIGNOFF PASS with 30 checks
+(1 h 58 min at 12 jobs). At each level the record check found all 14
+figures equal to the recorded run's, and nothing was reported as not run
+(run record "Release runs").
+
 Open items
 ----------
 
-- The top's ``signoff run --release`` has not been run (about 1 h 45 min
-  here, after the recorded run); the tile's has passed with 28 checks
-  (run record "Release runs").
 - ``make signoff`` has not been run in one go from an empty build folder:
   the run that signed the design off was carried across sessions on its
   content hashes, and its record lists the commit that built each stage.

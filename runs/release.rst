@@ -48,7 +48,45 @@ listed).
 sinopia_sdm
 -----------
 
-Not run yet. The top's release run must follow its recorded run, whose
-figures it compares; that run (commit d8b6b67, run record "Clean make
-signoff") took 1 h 44 min at 12 jobs, drc 6,226 s of it, and a release
-run repeats every check; it is the next run on that build folder.
+Run from a clone of commit 016d7f9 (the design of commit d8b6b67; later
+commits change only README, doc/ and runs/) with the clean run's build
+folder, ``-j 12``, beside a tile detailed route at 8 threads; 7,098 s (1 h
+58 min), drc 7,095 s of it. Its inputs are the top databases of that run:
+``final.odb`` 20b8c101a859, ``final.gds`` 89712bc88cd3, ``synth.v``
+01cdb19a7719, and the tile views that the tile's release run read
+(``sdm_tile.gds`` 52aadd4512a6) (sha256, first 12 digits).
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 58 s
+  ...
+  PASS  slack        36 of 36 items passed, 143 s
+  ...
+  PASS  mutants      2 of 2 items passed, 1257 s
+  PASS  lvs          7 of 7 items passed, 1595 s
+  PASS  drc          3 of 3 items passed, 7095 s
+          note: the deck ran on 439 of the die's 2193 windows; --seed draws others
+          note: 171031 markers lie in 17 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS sinopia_sdm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared all 14 figures with the recorded run's and found
+them equal (setup 40.679 ps, hold 6.999 ps, power 332.78 mW, die 207,544
+um2, 20,177 synthesized cells, 198,803 um of wire, 28,554 timed
+endpoints); the report lists nothing as not run. The mutants check names
+the same three survivors as the recorded run (16, 92 and 96; run record
+"Bench, coverage and mutants").
+
+Not applicable, with signoff's reasons: ``frozen`` (no frozen placement is
+configured), ``rebuilt`` (no committed view is listed for comparison with a
+rebuilt one), ``antenna`` (ASAP7 has no antenna rules), ``faults`` (no
+planted fault is listed). The drc check, as in the recorded run, ran the
+deck on a drawn sample of 439 of the die's 2,193 windows with the default
+seed; no other seed was run.

@@ -59,13 +59,10 @@ d8b6b67. The pass-by-pass history is in `runs/README.rst`.
 | Static IR drop | 3% per rail, 1.5% a level, each SRAM at 3 mW | tile 0.49% on VDD, 0.78% on VSS; top 0.88% on VDD, 0.74% on VSS (each SRAM counted at 8.84 mW) | clean run |
 | Power | none | 332.8 mW for the block, 19.2 mW a tile (signoff) | clean run |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.56% and 98.87%; 29 of 30, 18 of 20 | signoff, both levels; `runs/verification.rst` |
-| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27 checks; `--release` 28), top PASS (29 checks) | `runs/clean_signoff.rst` |
+| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27 checks; `--release` 28), top PASS (29 checks; `--release` 30) | `runs/clean_signoff.rst`, `runs/release.rst` |
 
 ### Open items
 
-- The top's `signoff run --release` has not been run: on this machine it
-  takes about 1 h 45 min at 12 jobs (drc most of it), and it must follow
-  the recorded run, whose figures it compares. The tile's has passed.
 - `make signoff` on the release commit from a clean checkout and an empty
   build folder, in one go, has not been run: the run that signed the design
   off was carried across five clones and sessions on its content hashes
@@ -98,13 +95,13 @@ runs, the own checks and the hand-off), then `make handoff-doc`, which
 writes the tables of both notes from that run's reports.
 
 Run for the release: both levels' signoff runs with `--record` (SIGNOFF
-PASS, 27 and 29 checks), the tile's `signoff run --release` (SIGNOFF PASS,
-28 checks, its 14 figures equal to the recorded run's; `runs/release.rst`),
+PASS, 27 and 29 checks), `signoff run --release` at both levels on the
+signed-off databases (SIGNOFF PASS, tile 28 checks, top 30 checks; at each
+level all 14 figures equal to the recorded run's; `runs/release.rst`),
 every own check, the floorplan and scan checks, and the hand-off (31 files), whose check of the block's Liberty against
 flat timing finds every port group within 9.5 ps (worst: `llr_valid` and
-`resp`, hold at SS; stated, not held to a figure). Not run: the top's
-`signoff run --release`, and `make signoff` in one go from an empty build
-folder (see Open items).
+`resp`, hold at SS; stated, not held to a figure). Not run: `make
+signoff` in one go from an empty build folder (see Open items).
 
 ## Use
 
