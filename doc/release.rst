@@ -124,9 +124,14 @@ figures equal to the recorded run's, and nothing was reported as not run
 Open items
 ----------
 
-- ``make signoff`` has not been run in one go from an empty build folder:
-  the run that signed the design off was carried across sessions on its
-  content hashes, and its record lists the commit that built each stage.
+- ``make signoff`` from an empty build folder has not been run to its end:
+  a rebuild after the release reproduced every database byte for byte up to
+  the top's global route, and the tile's signoff run with the same figures;
+  the top's detailed route, final stage, signoff run, own checks and
+  hand-off were not run in it (run record "Rebuild from an empty build
+  folder"). The run that signed the design off was carried across sessions
+  on its content hashes, and its record lists the commit that built each
+  stage.
 - The SRAM has no layout and a typical timing view only, so its cells are
   empty in the GDS and its timing, power and IR drop figures are estimates.
   Signoff counts each SRAM at 8.84 mW (its view's 5.84 mW and the 3 mW of

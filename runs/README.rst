@@ -243,6 +243,33 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 3,898.6
+   * - top, signoff run ``--release`` on the same databases (016d7f9)
+     - release
+     - signoff, PASS (30 checks)
+     - +40.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,898.6
+   * - tile, rebuild from an empty build folder (016d7f9)
+     - rebuild
+     - signoff, PASS (27 checks)
+     - +0.49
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 6,972.5
+   * - top, same rebuild, stopped after global route (016d7f9)
+     - rebuild
+     - global route
+     - +14.7
+     - 0
+     - +13.6
+     - 0
+     - not run
+     - 
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
 top has been routed to GDS seven times, the first time through signoff's

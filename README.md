@@ -64,9 +64,14 @@ d8b6b67. The pass-by-pass history is in `runs/README.rst`.
 ### Open items
 
 - `make signoff` on the release commit from a clean checkout and an empty
-  build folder, in one go, has not been run: the run that signed the design
-  off was carried across five clones and sessions on its content hashes
-  (about ten hours of stages).
+  build folder has not been run to its end. Started again after the
+  release, it rebuilt the tile and its signoff run (SIGNOFF PASS, 27
+  checks, same figures) and the top up to global route, every database
+  identical byte for byte to the signed-off one; the top's detailed route,
+  final stage, signoff run, own checks and hand-off have not been run from
+  that folder (`runs/rebuild.rst`). The run that signed the design off was
+  carried across five clones on its content hashes (about ten hours of
+  stages).
 - Mutants: three survivors that no port can show (see
   `runs/verification.rst`) stay survivors because signoff's prover left them
   undecided.
@@ -100,8 +105,10 @@ signed-off databases (SIGNOFF PASS, tile 28 checks, top 30 checks; at each
 level all 14 figures equal to the recorded run's; `runs/release.rst`),
 every own check, the floorplan and scan checks, and the hand-off (31 files), whose check of the block's Liberty against
 flat timing finds every port group within 9.5 ps (worst: `llr_valid` and
-`resp`, hold at SS; stated, not held to a figure). Not run: `make
-signoff` in one go from an empty build folder (see Open items).
+`resp`, hold at SS; stated, not held to a figure). A rebuild from an
+empty build folder reproduced every database byte for byte up to the top's
+global route, and the tile's signoff figures; the rest of it has not been
+run (see Open items).
 
 ## Use
 
