@@ -443,9 +443,9 @@ level, and each SRAM's clock pins get a buffer of their own, fed beside the
 nearest leaf of the ungated registers, since their 25 fF pins would slow the
 leaf's flops. With the builder's tree below a buffer in mid-section, the
 section's flops came about 40 ps after the tiles' and set the insertion delay
-(``runs/top_fourth_pass.rst``); a branch buffer a third of the way across the
+(run record "Top, fourth pass (to global route)"); a branch buffer a third of the way across the
 section, which balanced the wires to the trunk buffers, put them 11 ps later
-on the mean at global route (``runs/top_fifth_pass.rst``). With the section
+on the mean at global route (run record "Top, fifth pass (control section's clock tree)"). With the section
 placed as a region its registers lie nearer the branch point and came 15.8
 ps ahead of the tiles' flops at SS, extracted; since model-based timing sees
 only the top's registers, its port budgets then counted from a mean 15 ps
@@ -560,7 +560,7 @@ the buffers that repair and the clock tree add later join no group.
 No register is given an area outside the section. The registers of stage c1,
 which take lane 0's words, and the response registers could stand beside tile
 0 at lane 0's pins, but from the section they keep 92 ps and 121 ps of setup
-slack at global route (``runs/top_control_placement.rst``). A register that
+slack at global route (run record "Top, control section placement"). A register that
 lies outside the section fails the floorplan check.
 
 The planned block outline is about 112 um wide and 910 um tall. With the

@@ -343,7 +343,7 @@ and 31.2 ps of setup and 29.8 and 30.7 ps of hold; 1,148 values of 287
 inputs change in each view. Outputs are left as written.
 
 The effect was measured on the second pass's extracted top (the database
-of ``runs/top_second_pass.rst``) and on the stock tile, with the model
+of run record "Top, second pass") and on the stock tile, with the model
 sessions of ``make checks`` run once with the old views and once with the
 new ones, against the same flat sessions. Model minus flat slack at the
 tile pins, range over the pins of each group (ps):
@@ -406,7 +406,7 @@ Views over slew, with early output arcs
 ---------------------------------------
 
 Five more causes were found on the third pass's extracted top (the stock
-tile's views, the flat sessions of ``runs/top_third_pass.rst``), and
+tile's views, the flat sessions of run record "Top, third pass"), and
 ``flow/sdm_tile/views.tcl`` now handles each:
 
 .. list-table::

@@ -163,7 +163,7 @@ The tile after its timing ECO, from ``build/sdm_tile/final.def``:
 
 .. image:: sdm_tile_eco_route.png
 
-In the flat top of the fourth pass (``runs/top_fourth_pass.rst``) this
+In the flat top of the fourth pass (run record "Top, fourth pass (to global route)") this
 tile's flops see the clock at 538.9 to 583.0 ps at SS, with the tile pins
 at 404.2 to 411.7 ps: the tile's own tree takes 170.5 to 171.5 ps there,
 about 60 ps less than the stock tree's 221 ps in the third pass.

@@ -1,7 +1,7 @@
 Top, control section placement
 ==============================
 
-On the fifth pass's placement (the fourth pass's, ``runs/top_fourth_pass.rst``)
+On the fifth pass's placement (the fourth pass's, run record "Top, fourth pass (to global route)")
 774 of the top's 4,195 registers did not lie wholly below tile 0, that is,
 outside the control section. 732 of them are among the 4,115 named under
 ``u_ctrl`` (the fourth pass's record gave 735), and 42 are output registers of
@@ -140,7 +140,7 @@ Results
 
 Setup at SS, hold at FF. The fifth pass placed on the views of the tile
 before its timing ECO and ran from the tree onwards on the ECO'd tile's views
-(``runs/tile_clock_tree.rst``). Every other column was synthesized and placed
+(run record "Tile clock tree, hand-built top"). Every other column was synthesized and placed
 on the ECO'd tile's views in a build folder of its own, at 4 threads; the
 second column is the flow of commit 37f1915, without a region, and the third
 a working state that was not committed.

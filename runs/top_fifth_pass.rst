@@ -73,7 +73,7 @@ before repair (six configuration registers behind the earliest gates) and
 
 The pass reuses the fourth pass's synthesis and placement (made on the views
 of the tile before its timing ECO); from the tree onward it ran on the
-ECO'd tile's views (``runs/tile_clock_tree.rst``), with the flow of commit
+ECO'd tile's views (run record "Tile clock tree, hand-built top"), with the flow of commit
 eb6a647, in a build folder of its own. A rebuild from this commit
 synthesizes and places on the ECO'd tile's views, so its figures can differ.
 
@@ -85,7 +85,7 @@ register into the enable of a table entry's clock gate), hold +4.7 ps at FF.
 Signoff
 -------
 
-The tile's whole run after its ECO (``runs/tile_clock_tree.rst``) had passed
+The tile's whole run after its ECO (run record "Tile clock tree, hand-built top") had passed
 beforehand, so levels and power counted the tiles this time. One whole
 ``signoff run`` of the top (``-j 10``, ``--record``), 1 h 27 min, most of it
 drc: SIGNOFF PASS sinopia_sdm, 29 checks passed (frozen, antenna, rebuilt,
@@ -187,7 +187,7 @@ FF), 47.6 ps at ``ctl_valid`` hold (16 pins) and 26.8 ps at ``ld_in_valid``
 of tile 0; in shift mode ``dec_`` and ``llr_`` differ by up to 10.8 ps at SS
 (the reference 7.2 ps apart there), and 2,542 ``ld_``, 128 ``ctl_`` and 442
 ``scan_`` checks have a slack in only one of the sessions, as before
-(``runs/checks.rst``).
+(run record "Own checks").
 
 At ``ps_in_sum_y2[17]`` both timers give the same arrival (737.3 ps, from the
 neighbour's ``ps_out``), so the difference is in the check. With the views,

@@ -33,7 +33,7 @@ by the gate that clocks them, the control section's flops arrived as follows
 The tree builder, given the gated nets with ``-clk_nets``, does not balance
 the gated branches against the ungated ones. The large gates are ICGx1 with
 a root buffer below them, the same cost that the tile's tree had
-(``runs/tile_clock_tree.rst``). Also, 735 of the control section's 4,115
+(run record "Tile clock tree, hand-built top"). Also, 735 of the control section's 4,115
 registers lie outside it (445 of them ungated), in the strips beside tiles
 0 and 1 and in the channel over tile 0, and the builder hung several of
 their leaves on a level-2 buffer in mid-section, 100 to 140 um away.
@@ -98,10 +98,10 @@ the final stage now releases every ``dont_touch`` cell for one
 Signoff
 -------
 
-The tile's timing ECO was run first (``runs/tile_clock_tree.rst``), and the
+The tile's timing ECO was run first (run record "Tile clock tree, hand-built top"), and the
 top's final stage, GDS and signoff took that tile's views, now written as
 tables over data and clock slew with early output arcs
-(``runs/checks.rst``). One whole ``signoff run`` of the top (``-j 11``,
+(run record "Own checks"). One whole ``signoff run`` of the top (``-j 11``,
 ``--record``) beside the tile's (``-j 3``):
 
 It passed 28 checks and failed one, levels: the tile's own run, started
@@ -240,7 +240,7 @@ by 20 to 40 ps with it. Beyond that reference, the views are pessimistic
 by up to 34.9 ps at ``ps_in_sum_y2[17]`` of tile 7, 47.2 ps at
 ``ctl_valid`` hold and 26.8 ps at ``ld_in_valid`` of tile 0, and in shift
 mode 2,542 ``ld_``, 128 ``ctl_`` and 442 ``scan_`` checks have a slack in
-only one of the sessions, as on the third pass (``runs/checks.rst``).
+only one of the sessions, as on the third pass (run record "Own checks").
 
 The routed column and its control section with tile 0, from
 ``build/sinopia_sdm/final.def``:

@@ -1,7 +1,7 @@
 Top, second pass
 ================
 
-The first signoff run of the routed top (``runs/top_route.rst``) left
+The first signoff run of the routed top (run record "Top clock tree, route, extraction and first signoff run") left
 misses that the flow could mend without touching the tile. The top was
 placed, clocked and routed again on the same tile views with these changes
 (commits d1c21b0 and 39ee7bf):

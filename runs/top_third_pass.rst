@@ -1,7 +1,7 @@
 Top, third pass
 ===============
 
-The second pass (``runs/top_second_pass.rst``) left three of signoff's
+The second pass (run record "Top, second pass") left three of signoff's
 checks open: setup at SS, IR drop and clock slew. The top was built again
 from its floorplan on the same tile views (the tile of commit d85387f) with
 these changes (commit 643a3ea):
@@ -158,7 +158,7 @@ tiles as models the same path had 36.8 ps more slack, and the top's repair
 never saw it. The insertion delay rose by 7 ps: the latest flops are the
 control section's, behind ``u_force_gate`` (656.0 ps), and the tile pins
 came 4 to 13 ps later than in the second pass. Both are taken up in the
-fourth pass (``runs/top_fourth_pass.rst``).
+fourth pass (run record "Top, fourth pass (to global route)").
 
 Figures on paths through the SRAM pins rest on its typical-only timing view
 and are estimates.

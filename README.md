@@ -29,7 +29,7 @@ column is in `runs/sinopia_sdm_clean_route.png`.
 
 The design is signed off. One `make signoff` from a clean checkout gave
 SIGNOFF PASS at both levels, with the die-area goals met, and every own
-check passing (run record `runs/clean_signoff.rst`). That run was carried
+check passing (run record "Clean make signoff"). That run was carried
 across sessions on its content hashes in one build folder: the tile's
 stages and its signoff run were built at commits 3ee8e93 to 9ec930f and
 reused unchanged by the last clone, commit d8b6b67, which built the top
@@ -38,7 +38,7 @@ the hand-off. Release 1.0 is that design (section Release 1.0).
 
 The figures below are from that run: the tile's databases with its signoff
 run at 9ec930f, the top's databases, signoff run and own checks at
-d8b6b67. The pass-by-pass history is in `runs/README.rst`.
+d8b6b67. The pass-by-pass history is in the run table ("Runs").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,11 +55,11 @@ d8b6b67. The pass-by-pass history is in `runs/README.rst`.
 | Routing layers | tile M1 to M5, block to M7 | as limited; routing, DRC and LVS pass at both levels (signoff) | clean run |
 | SLVT share | at most 35% at each level | tile 19.8%, top 8.6% of its own cells | clean run, own checks d8b6b67 |
 | Size | planned 27,000 a tile and 17,000 in control; signoff holds synthesis to 1.5 times the limits' cells | tile 44,928 synthesized, 53,751 routed; control 20,177 synthesized, top 28,320 own cells routed | clean run |
-| CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | `runs/tile_candidates.rst` |
+| CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | run record "Tile size and CANDIDATES" |
 | Static IR drop | 3% per rail, 1.5% a level, each SRAM at 3 mW | tile 0.49% on VDD, 0.78% on VSS; top 0.88% on VDD, 0.74% on VSS (each SRAM counted at 8.84 mW) | clean run |
 | Power | none | 332.8 mW for the block, 19.2 mW a tile (signoff) | clean run |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.56% and 98.87%; 29 of 30, 18 of 20 | signoff, both levels; `runs/verification.rst` |
-| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27 checks; `--release` 28), top PASS (29 checks; `--release` 30) | `runs/clean_signoff.rst`, `runs/release.rst` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.56% and 98.87%; 29 of 30, 18 of 20 | signoff, both levels; run record "Bench, coverage and mutants" |
+| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27 checks; `--release` 28), top PASS (29 checks; `--release` 30) | run records "Clean make signoff" and "Release runs" |
 
 ### Open items
 
@@ -69,17 +69,17 @@ d8b6b67. The pass-by-pass history is in `runs/README.rst`.
   checks, same figures) and the top up to global route, every database
   identical byte for byte to the signed-off one; the top's detailed route,
   final stage, signoff run, own checks and hand-off have not been run from
-  that folder (`runs/rebuild.rst`). The run that signed the design off was
-  carried across five clones on its content hashes (about ten hours of
-  stages).
-- Mutants: three survivors that no port can show (see
-  `runs/verification.rst`) stay survivors because signoff's prover left them
+  that folder (run record "Rebuild from an empty build folder"). The run
+  that signed the design off was carried across five clones on its content
+  hashes (about ten hours of stages).
+- Mutants: three survivors that no port can show (see run record "Bench,
+  coverage and mutants") stay survivors because signoff's prover left them
   undecided.
 - Figures through the SRAM pins rest on its typical-only timing view and are
   estimates. Signoff counts each SRAM at its Liberty view's 5.84 mW plus the
   3 mW of the limits file, more than the 3 mW of the specification.
 - The block's own views (`make handoff`) are measured against flat timing
-  and held to no figure (`doc/integration.rst`, Timing views).
+  and held to no figure (Integration, section Timing views).
 
 ## Release 1.0
 
@@ -90,8 +90,8 @@ It hands the chip team, from `make handoff` on that run's databases, the
 tile as a hard macro and the block as a whole: LEF, GDS, netlist, SPEF and
 Liberty at SS, TT and FF, and standalone SDC of both modes at each corner,
 listed with their sha256 and sources in `build/handoff/MANIFEST`. The
-release notes (`doc/release.rst`) give the contents and figures, the
-integration notes (`doc/integration.rst`) the pins, clocking, budgets,
+release notes ("Release notes") give the contents and figures, the
+integration notes ("Integration") the pins, clocking, budgets,
 power, reset and scan.
 
 To rebuild it: check out the commit, link `build/` to an empty folder, run
@@ -102,7 +102,7 @@ writes the tables of both notes from that run's reports.
 Run for the release: both levels' signoff runs with `--record` (SIGNOFF
 PASS, 27 and 29 checks), `signoff run --release` at both levels on the
 signed-off databases (SIGNOFF PASS, tile 28 checks, top 30 checks; at each
-level all 14 figures equal to the recorded run's; `runs/release.rst`),
+level all 14 figures equal to the recorded run's; run record "Release runs"),
 every own check, the floorplan and scan checks, and the hand-off (31 files), whose check of the block's Liberty against
 flat timing finds every port group within 9.5 ps (worst: `llr_valid` and
 `resp`, hold at SS; stated, not held to a figure). A rebuild from an
