@@ -69,7 +69,7 @@ from with theirs, the commit, and the verdict of each level's signoff run.
        and the derates of the tile's constraints put back
    * -
      - ``sdm_tile_{ss,tt,ff}.spef``
-     - The tile's signoff run, which extracts each corner
+     - The tile's signoff run, one extraction in all three files
    * -
      - ``sdm_tile.{func,shift}.{ss,tt,ff}.sdc``
      - The tile's constraints of each mode, standalone (see Constraints)
@@ -83,7 +83,8 @@ from with theirs, the commit, and the verdict of each level's signoff run.
        tiles are instances of ``sdm_tile``
    * -
      - ``sinopia_sdm_{ss,tt,ff}.spef``
-     - The top's signoff run, with the tiles as macros
+     - The top's signoff run, with the tiles as macros, one extraction in all
+       three files
    * -
      - ``sinopia_sdm_{ss,tt,ff}.lib``
      - The tile's own view script run on the routed, extracted top with the
@@ -104,6 +105,15 @@ and only a typical timing view, so its cells are empty in the GDS, and every
 figure on a path through its pins is an estimate. Both Liberty views of a
 level cover the functional and the shift mode, since their scan arcs are
 kept. The constraints select the mode by case analysis on ``scan_en``.
+
+The installed ASAP7 kit has a single RC set, so each level's signoff run
+extracts its database once, and the three SPEF files of a level are
+identical. They are named by corner to pair them with the Liberty views and
+constraints, and only the cell libraries differ between the corners. Each
+SPEF is delivered as its signoff run wrote it, except for the ``*DATE``
+header line, which is left empty (``*DATE ""``) so that a hand-off rebuilt
+from the same databases gives the same sha256 for every file. The MANIFEST
+gives the sha256 of the extraction that each SPEF was copied from.
 
 .. begin generated views
 

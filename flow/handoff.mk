@@ -14,7 +14,7 @@ HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/sinopia_sdm
 HANDOFF_TILE_DIR := $(HANDOFF)/sdm_tile
 HANDOFF_TOP_DIR := $(HANDOFF)/sinopia_sdm
 
-# views delivered as they are, source=target
+# views delivered as they are, source=target, but for the SPEF's *DATE line
 HANDOFF_COPIES := \
   $(TILE_BUILD)/views/sdm_tile.lef=$(HANDOFF_TILE_DIR)/sdm_tile.lef \
   $(TILE_BUILD)/views/sdm_tile.gds=$(HANDOFF_TILE_DIR)/sdm_tile.gds \
@@ -47,9 +47,14 @@ $(HANDOFF_WORK)/inputs: check-force
 	done; exit $$missing
 	$(call check_settings,$(HANDOFF_INPUTS))
 
-$(HANDOFF_WORK)/copied: $(HANDOFF_WORK)/inputs
+$(HANDOFF_WORK)/copied: $(HANDOFF_WORK)/inputs flow/handoff/handoff.py
 	@mkdir -p $(HANDOFF_TILE_DIR) $(HANDOFF_TOP_DIR)
-	@for pair in $(HANDOFF_COPIES); do cp $${pair%%=*} $${pair#*=} || exit 1; done
+	@for pair in $(HANDOFF_COPIES); do \
+	  case $$pair in \
+	    *.spef) $(HANDOFF_TOOL) spef --source $${pair%%=*} --target $${pair#*=} ;; \
+	    *) cp $${pair%%=*} $${pair#*=} ;; \
+	  esac || exit 1; \
+	done
 	@echo "copied: $(words $(HANDOFF_COPIES)) views"
 	@touch $@
 

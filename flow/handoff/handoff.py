@@ -4,6 +4,7 @@ import argparse
 import hashlib
 import json
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -620,6 +621,57 @@ def view_outputs(args):
     return 0
 
 
+# spef: the signoff run's SPEF with an empty *DATE, so that the same extraction gives the same bytes
+
+SPEF_HEADER = {b"*SPEF", b"*DESIGN", b"*DATE", b"*VENDOR", b"*PROGRAM", b"*VERSION", b"*DESIGN_FLOW", b"*DIVIDER",
+               b"*DELIMITER", b"*BUS_DELIMITER", b"*T_UNIT", b"*C_UNIT", b"*R_UNIT", b"*L_UNIT"}
+SPEF_DATE = b'*DATE ""'
+
+
+def spef_header(handle, path):
+    """The header with its *DATE line fixed, up to and with the first line after it."""
+    lines = []
+    for line in handle:
+        lines.append(line)
+        words = line.split()
+        if words and words[0] not in SPEF_HEADER and not line.startswith(b"//"):
+            break
+    if not lines or not lines[0].startswith(b"*SPEF"):
+        raise ValueError(f"{path} does not begin with *SPEF")
+    dates = [index for index, line in enumerate(lines) if line.split()[:1] == [b"*DATE"]]
+    if len(dates) != 1:
+        raise ValueError(f"{path} has {len(dates)} *DATE lines in its header, expected exactly one")
+    date = lines[dates[0]]
+    lines[dates[0]] = SPEF_DATE + date[len(date.rstrip(b"\r\n")):]
+    return b"".join(lines)
+
+
+def spef_matches(source, copy):
+    with open(source, "rb") as first, open(copy, "rb") as second:
+        header = spef_header(first, source)
+        if second.read(len(header)) != header:
+            return False
+        while True:
+            block = first.read(1 << 20)
+            if second.read(1 << 20) != block:
+                return False
+            if not block:
+                return True
+
+
+def spef(args):
+    try:
+        with open(args.source, "rb") as source:
+            header = spef_header(source, args.source)
+            with open(args.target, "wb") as target:
+                target.write(header)
+                shutil.copyfileobj(source, target, 1 << 20)
+    except (OSError, ValueError) as error:
+        print(f"spef: {error}")
+        return 1
+    return 0
+
+
 # manifest: every delivered file, the database that it came from, its corner and the commit
 
 CONSTRAINTS_NOTE = """\
@@ -715,7 +767,14 @@ def manifest(args):
         lines.append(f"  corner    {corner}")
         for source in sources:
             lines.append(f"  source    {source}  {digest(source)}")
-        if copy is not None:
+        if copy is not None and name.endswith(".spef"):
+            try:
+                if digest(copy) and digest(path) and not spef_matches(copy, path):
+                    problems.append(f"{path} differs from {copy} in more than its *DATE line")
+            except ValueError as error:
+                problems.append(str(error))
+            lines.append(f"  copy of   {copy}  {digest(copy)}, with {SPEF_DATE.decode()}")
+        elif copy is not None:
             if digest(copy) != digest(path):
                 problems.append(f"{path} differs from {copy}")
             lines.append(f"  copy of   {copy}")
@@ -801,6 +860,10 @@ def main():
     command.add_argument("--arrivals", required=True)
     command.add_argument("--out", required=True)
 
+    command = commands.add_parser("spef")
+    command.add_argument("--source", required=True)
+    command.add_argument("--target", required=True)
+
     command = commands.add_parser("manifest")
     for option in ("--handoff", "--work", "--tile-build", "--top-build", "--tile-signoff", "--top-signoff",
                    "--commit", "--out"):
@@ -808,7 +871,7 @@ def main():
 
     args = parser.parse_args()
     return {"sdc-check": sdc_check, "model-check": model_check, "pins": pins, "interface": interface,
-            "view-outputs": view_outputs,
+            "view-outputs": view_outputs, "spef": spef,
             "manifest": manifest}[args.command](args)
 
 
