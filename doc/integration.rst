@@ -582,32 +582,63 @@ counts for it, so SRAM power and the top's IR drop are estimates.
 
 .. begin generated power
 
-Power at TT on the sustained workload, and static IR drop per rail of each level from its own pins (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 20b8c101a859; signoff runs). The block's power holds 325.2 mW of tiles and SRAMs and 7.5 mW of the top's own cells. The top's worst drop is at sram_clock_1.
+Power at TT on the sustained workload, as each level's signoff run reports it (tile ``final.odb`` 59c7820e3b84, top ``final.odb`` 20b8c101a859; signoff runs):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 20 20 16
+   :widths: 44 28 28
+
+   * - Power (mW)
+     - ``sdm_tile``, one tile
+     - ``sinopia_sdm``, whole block
+   * - Internal
+     - 12.00
+     - 16.13
+   * - Switching
+     - 7.04
+     - 2.74
+   * - Leakage
+     - 0.19
+     - 0.35
+   * - Internal + switching + leakage
+     - 19.22
+     - 19.22
+   * - Clock
+     - 4.03
+     - 2.70
+   * - Sequential
+     - 6.08
+     - 1.84
+   * - Combinational
+     - 9.11
+     - 2.99
+   * - Macros
+     - 0.00
+     - 325.24
+   * - Total, clock + sequential + combinational + macros
+     - 19.22
+     - 332.78
+
+The tile's internal, switching and leakage power add to its total, and so do its clock, sequential, combinational and macro groups, up to rounding. The top's four groups add to its total in the same way. Its macro group holds the 16 tiles at the 19.22 mW of the tile's own run (307.56 mW) and the two SRAMs at 8.84 mW each. The top's internal, switching and leakage power add to only 19.22 mW, the 7.53 mW of its own cells and the 11.68 mW that the SRAMs' Liberty views give. The tiles' views carry no power, and the tiles' own runs and the 6.00 mW added for the SRAMs count only in the macro group.
+
+Each level's static IR drop per rail is measured from its own pins. The top's worst drop is at sram_clock_1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
 
    * - Level
-     - Power (mW)
      - IR drop VDD
      - IR drop VSS
      - Limit
-   * - ``sdm_tile``, one tile
-     - 19.2
+   * - ``sdm_tile``
      - 0.49% (3.4 mV)
      - 0.78% (5.4 mV)
      - 1.5%
-   * - ``sinopia_sdm``, whole block
-     - 332.8
+   * - ``sinopia_sdm``
      - 0.88% (6.1 mV)
      - 0.74% (5.2 mV)
      - 1.5%
-   * - Each SRAM, as counted
-     - 8.84
-     - 
-     - 
-     - 
 
 .. end generated power
 

@@ -111,6 +111,22 @@ def scan_figures(path):
     return levels
 
 
+POWER_KINDS = ("internal", "switching", "leakage")
+POWER_ROUNDING_MW = 0.005
+
+
+def power_figures(report, level):
+    figures = report["checks"].get("power", {}).get("figures", {})
+    values = {}
+    for name in POWER_KINDS + ("clock", "sequential", "combinational", "macro", "total"):
+        key = "power_mw" if name == "total" else f"{name}_power_mw"
+        value = figures.get(key, {}).get("value")
+        if not isinstance(value, (int, float)):
+            raise ValueError(f"the signoff report of {level} has no figure {key} in its power check")
+        values[name] = value
+    return values
+
+
 # a cell that began with a dash would read as a list, so a missing figure is a word
 def slack_cell(cell):
     if not cell or cell["flat_setup"] is None and cell["flat_hold"] is None:
@@ -134,14 +150,14 @@ def doc(args):
     clock = clock_figures(Path(args.checks) / "clock-check.rpt")
     scan = scan_figures(args.scan)
     tile_odb, top_odb = (sources[f"build/{level}/final.odb"] for level in ("sdm_tile", "sinopia_sdm"))
-    tile_figures, top_figures = reports["sdm_tile"]["figures"], reports["sinopia_sdm"]["figures"]
+    top_figures = reports["sinopia_sdm"]["figures"]
     measured = f"tile ``final.odb`` {short(tile_odb)}, top ``final.odb`` {short(top_odb)}"
     regions = {}
 
     rows = [[f"``{path}``", short(digest)] for path, digest in sorted(sources.items()) if path.startswith(("build/sdm_tile/", "build/sinopia_sdm/"))]
     rows += [[f"signoff run of ``{level}``", verdicts.get(level, "-")] for level in ("sdm_tile", "sinopia_sdm")]
     rows.append(["commit of the hand-off", short(commit)])
-    regions["views"] = "\n\n".join([f"The hand-off was made from these databases (sha256, first 12 digits):",
+    regions["views"] = "\n\n".join(["The hand-off was made from these databases (sha256, first 12 digits):",
                                      rst_table(["Source", "sha256 or verdict"], rows, [70, 30])])
 
     for name in ("block-pins", "tile-chain-pins"):
@@ -211,21 +227,41 @@ def doc(args):
         rst_table(header, rows, [24, 19, 19, 19, 19])])
 
     drops = {level: ir_drops(reports[level]) for level in reports}
-    tile_power, top_power = tile_figures["power_mw"], top_figures["power_mw"]
-    sram = (top_figures["macro_power_mw"] - TILE_COUNT * tile_power) / 2
-    rows = [["``sdm_tile``, one tile", f"{tile_power:.1f}",
-             *[f"{drops['sdm_tile'][net][0]:.2f}% ({drops['sdm_tile'][net][2]:.1f} mV)" for net in ("VDD", "VSS")],
-             f"{drops['sdm_tile']['VDD'][1]:.1f}%"],
-            ["``sinopia_sdm``, whole block", f"{top_power:.1f}",
-             *[f"{drops['sinopia_sdm'][net][0]:.2f}% ({drops['sinopia_sdm'][net][2]:.1f} mV)" for net in ("VDD", "VSS")],
-             f"{drops['sinopia_sdm']['VDD'][1]:.1f}%"],
-            ["Each SRAM, as counted", f"{sram:.2f}", "", "", ""]]
+    power = {level: power_figures(reports[level], level) for level in reports}
+    for level, figures in power.items():
+        groups = sum(figures[name] for name in ("clock", "sequential", "combinational", "macro"))
+        if abs(groups - figures["total"]) > POWER_ROUNDING_MW:
+            raise ValueError(f"the power groups of {level} add to {groups:.3f} mW, not to its total of {figures['total']:.3f} mW")
+    tile_power, top_power = power["sdm_tile"], power["sinopia_sdm"]
+    tile_kinds, top_kinds = (sum(power[level][name] for name in POWER_KINDS) for level in ("sdm_tile", "sinopia_sdm"))
+    if abs(tile_kinds - tile_power["total"]) > POWER_ROUNDING_MW:
+        raise ValueError(f"the tile's internal, switching and leakage power add to {tile_kinds:.3f} mW, not to its total")
+    tiles = TILE_COUNT * tile_power["total"]
+    top_cells = sum(top_power[name] for name in ("clock", "sequential", "combinational"))
+    sram_liberty = top_kinds - top_cells
+    sram = top_power["macro"] - tiles
+    rows = [[label] + [f"{power[level][name]:.2f}" for level in ("sdm_tile", "sinopia_sdm")] for name, label in (
+                ("internal", "Internal"), ("switching", "Switching"), ("leakage", "Leakage"))]
+    rows.append(["Internal + switching + leakage", f"{tile_kinds:.2f}", f"{top_kinds:.2f}"])
+    rows += [[label] + [f"{power[level][name]:.2f}" for level in ("sdm_tile", "sinopia_sdm")] for name, label in (
+                 ("clock", "Clock"), ("sequential", "Sequential"), ("combinational", "Combinational"), ("macro", "Macros"),
+                 ("total", "Total, clock + sequential + combinational + macros"))]
+    breakdown = rst_table(["Power (mW)", "``sdm_tile``, one tile", "``sinopia_sdm``, whole block"], rows, [44, 28, 28])
+    rows = [[f"``{level}``", *[f"{drops[level][net][0]:.2f}% ({drops[level][net][2]:.1f} mV)" for net in ("VDD", "VSS")],
+             f"{drops[level]['VDD'][1]:.1f}%"] for level in ("sdm_tile", "sinopia_sdm")]
     regions["power"] = "\n\n".join([
-        f"Power at TT on the sustained workload, and static IR drop per rail of each level from its own pins"
-        f" ({measured}; signoff runs). The block's power holds {top_figures['macro_power_mw']:.1f} mW of tiles and"
-        f" SRAMs and {top_power - top_figures['macro_power_mw']:.1f} mW of the top's own cells. The top's worst drop is"
-        f" at {drops['sinopia_sdm']['VDD'][3]}.",
-        rst_table(["Level", "Power (mW)", "IR drop VDD", "IR drop VSS", "Limit"], rows, [30, 14, 20, 20, 16])])
+        f"Power at TT on the sustained workload, as each level's signoff run reports it ({measured}; signoff runs):",
+        breakdown,
+        f"The tile's internal, switching and leakage power add to its total, and so do its clock, sequential,"
+        f" combinational and macro groups, up to rounding. The top's four groups add to its total in the same"
+        f" way. Its macro group holds the {TILE_COUNT} tiles at the {tile_power['total']:.2f} mW"
+        f" of the tile's own run ({tiles:.2f} mW) and the two SRAMs at {sram / 2:.2f} mW each. The top's internal,"
+        f" switching and leakage power add to only {top_kinds:.2f} mW, the {top_cells:.2f} mW of its own cells and the"
+        f" {sram_liberty:.2f} mW that the SRAMs' Liberty views give. The tiles' views carry no power, and the tiles' own"
+        f" runs and the {sram - sram_liberty:.2f} mW added for the SRAMs count only in the macro group.",
+        f"Each level's static IR drop per rail is measured from its own pins. The top's worst drop is at"
+        f" {drops['sinopia_sdm']['VDD'][3]}.",
+        rst_table(["Level", "IR drop VDD", "IR drop VSS", "Limit"], rows, [30, 25, 25, 20])])
 
     rows = []
     for chain, own, length, polarity, *_ in scan["sinopia_sdm"]["rows"]:
