@@ -20,6 +20,12 @@ sdc = ["constraints/sdm_tile.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# the tile alone, at its own pins: partial sums, idle outputs and the load chain
+[[extra_bench]]
+top = "sdm_tile_tb"
+files = ["tb/sdm_tile_tb.sv"]
+plusargs = ["+tile=15 +seed=1", "+tile=8 +seed=2", "+tile=0 +seed=3"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,211 @@
+module sdm_tile_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CYCLES = 4000;
+  localparam int RESET_CYCLES = 4;
+  localparam int START = RESET_CYCLES + 2;
+  localparam int HISTORY = 64;
+
+  // mismatches printed, and mismatches after which the run stops
+  localparam int SHOWN = 16;
+  localparam int STOP_AFTER = 32;
+
+  // pipeline offsets from a symbol's cycle n, as the implementation plan gives them for the tile
+  localparam int CONTROL_OFFSET = 2;
+  localparam int DECISION_OFFSET = 7;
+  localparam int LLR_OFFSET = 13;
+  localparam int CHAIN_OFFSET = 26;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [3:0] tile_id = 4'd0;
+  logic ctl_valid = 1'b0;
+  logic [1:0] ctl_class = 2'd0;
+  logic ctl_bank = 1'b0;
+  logic ctl_acc = 1'b0;
+  logic [31:0] sym_data = '0;
+  logic [11:0] dec_data;
+  logic [71:0] llr_data;
+  logic [31:0] ps_in_sum_a = '0;
+  logic [51:0] ps_in_sum_a2 = '0;
+  logic [51:0] ps_in_sum_p2 = '0;
+  logic [21:0] ps_in_sum_d2 = '0;
+  logic [35:0] ps_in_sum_y2 = '0;
+  logic [31:0] ps_out_sum_a;
+  logic [51:0] ps_out_sum_a2;
+  logic [51:0] ps_out_sum_p2;
+  logic [21:0] ps_out_sum_d2;
+  logic [35:0] ps_out_sum_y2;
+  logic ld_in_valid = 1'b0;
+  logic [4:0] ld_in_addr = '0;
+  logic [35:0] ld_in_data = '0;
+  logic ld_out_valid;
+  logic [4:0] ld_out_addr;
+  logic [35:0] ld_out_data;
+  logic [7:0] scan_out;
+
+  sdm_tile dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .tile_id(tile_id),
+    .ctl_valid(ctl_valid),
+    .ctl_class(ctl_class),
+    .ctl_bank(ctl_bank),
+    .ctl_acc(ctl_acc),
+    .sym_data(sym_data),
+    .dec_data(dec_data),
+    .llr_data(llr_data),
+    .ps_in_sum_a(ps_in_sum_a),
+    .ps_in_sum_a2(ps_in_sum_a2),
+    .ps_in_sum_p2(ps_in_sum_p2),
+    .ps_in_sum_d2(ps_in_sum_d2),
+    .ps_in_sum_y2(ps_in_sum_y2),
+    .ps_out_sum_a(ps_out_sum_a),
+    .ps_out_sum_a2(ps_out_sum_a2),
+    .ps_out_sum_p2(ps_out_sum_p2),
+    .ps_out_sum_d2(ps_out_sum_d2),
+    .ps_out_sum_y2(ps_out_sum_y2),
+    .ld_in_valid(ld_in_valid),
+    .ld_in_addr(ld_in_addr),
+    .ld_in_data(ld_in_data),
+    .ld_out_valid(ld_out_valid),
+    .ld_out_addr(ld_out_addr),
+    .ld_out_data(ld_out_data),
+    .scan_in(8'd0),
+    .scan_out(scan_out)
+  );
+
+  real period_ns = 0.941;
+  int tile = 15;
+  int seed = 1;
+  int unsigned shown = 0;
+  int unsigned bad = 0;
+  int unsigned chain_checks = 0;
+  int unsigned output_checks = 0;
+  int unsigned load_checks = 0;
+  bit done = 1'b0;
+
+  // inputs of each cycle, kept for the checks that follow them
+  logic history_valid [HISTORY];
+  logic history_acc [HISTORY];
+  logic [193:0] history_sums [HISTORY];
+  logic history_load [HISTORY];
+  logic [40:0] history_word [HISTORY];
+
+  // clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // watchdog
+  initial begin
+    #(period_ns * real'(CYCLES + 1000));
+    if (!done) begin
+      $display("BENCH FAIL watchdog after %0d cycles", CYCLES + 1000);
+      $finish;
+    end
+  end
+
+  function automatic void mismatch(int cycle, string what, logic [193:0] want, logic [193:0] got);
+    if (shown < SHOWN)
+      $display("MISMATCH cycle %0d %s expected %h actual %h", cycle, what, want, got);
+    shown++;
+    bad++;
+  endfunction
+
+  function automatic logic [193:0] random_sums();
+    logic [223:0] value;
+    for (int i = 0; i < 7; i++)
+      value[32 * i +: 32] = $urandom();
+    return value[193:0];
+  endfunction
+
+  initial begin
+    int slot;
+    int symbol;
+    logic [193:0] sums_out;
+
+    void'($value$plusargs("tile=%d", tile));
+    void'($value$plusargs("seed=%d", seed));
+    if (tile < 0 || tile > 15) begin
+      $display("BENCH FAIL +tile=%0d is not a tile number", tile);
+      $finish;
+    end
+    void'($urandom(seed));
+    tile_id = 4'(tile);
+    $display("tile %0d, seed %0d: %0d cycles", tile, seed, CYCLES);
+
+    // cycle c: outputs read and inputs driven at its falling edge
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      @(negedge clk);
+      slot = cycle % HISTORY;
+
+      // a symbol that is not measured adds nothing to the partial sums
+      symbol = cycle - CHAIN_OFFSET + tile;
+      sums_out = {ps_out_sum_y2, ps_out_sum_d2, ps_out_sum_p2, ps_out_sum_a2, ps_out_sum_a};
+      if (symbol >= START && !history_acc[(symbol + CONTROL_OFFSET) % HISTORY]) begin
+        chain_checks++;
+        if (sums_out !== history_sums[(cycle - 1) % HISTORY])
+          mismatch(cycle, $sformatf("ps_out of unmeasured symbol %0d", symbol), history_sums[(cycle - 1) % HISTORY], sums_out);
+      end
+
+      // decisions and llrs are zero for a cycle without a symbol
+      symbol = cycle - DECISION_OFFSET;
+      if (symbol >= START && !history_valid[(symbol + CONTROL_OFFSET) % HISTORY]) begin
+        output_checks++;
+        if (dec_data !== '0)
+          mismatch(cycle, $sformatf("dec_data without symbol %0d", symbol), '0, 194'(dec_data));
+      end
+      symbol = cycle - LLR_OFFSET;
+      if (symbol >= START && !history_valid[(symbol + CONTROL_OFFSET) % HISTORY]) begin
+        output_checks++;
+        if (llr_data !== '0)
+          mismatch(cycle, $sformatf("llr_data without symbol %0d", symbol), '0, 194'(llr_data));
+      end
+
+      // a load word is in the tile's load register one cycle after it arrives
+      if (cycle > START) begin
+        load_checks++;
+        if (ld_out_valid !== history_load[(cycle - 1) % HISTORY])
+          mismatch(cycle, "ld_out_valid", 194'(history_load[(cycle - 1) % HISTORY]), 194'(ld_out_valid));
+        else if (ld_out_valid && {ld_out_addr, ld_out_data} !== history_word[(cycle - 1) % HISTORY])
+          mismatch(cycle, "ld_out word", 194'(history_word[(cycle - 1) % HISTORY]), 194'({ld_out_addr, ld_out_data}));
+      end
+      if (bad >= STOP_AFTER)
+        break;
+
+      // symbols, their broadcast two cycles later, partial sums and load words into the inactive bank
+      rst_n = cycle >= RESET_CYCLES;
+      sym_data = $urandom();
+      ctl_valid = cycle >= START && ($urandom_range(3) != 0);
+      ctl_class = 2'($urandom_range(3));
+      ctl_bank = 1'b0;
+      ctl_acc = ctl_valid && $urandom_range(1);
+      {ps_in_sum_y2, ps_in_sum_d2, ps_in_sum_p2, ps_in_sum_a2, ps_in_sum_a} = random_sums();
+      ld_in_valid = cycle >= START && ($urandom_range(9) == 0);
+      ld_in_addr = $urandom_range(8) == 8 ? 5'b11000 : {2'b10, 3'($urandom_range(7))};
+      ld_in_data = {4'($urandom()), 32'($urandom())};
+      history_valid[slot] = ctl_valid;
+      history_acc[slot] = ctl_acc;
+      history_sums[slot] = {ps_in_sum_y2, ps_in_sum_d2, ps_in_sum_p2, ps_in_sum_a2, ps_in_sum_a};
+      history_load[slot] = ld_in_valid;
+      history_word[slot] = {ld_in_addr, ld_in_data};
+    end
+
+    done = 1'b1;
+    $display("checked: %0d chain words, %0d idle outputs, %0d load cycles", chain_checks, output_checks, load_checks);
+    if (chain_checks == 0 || output_checks == 0 || load_checks == 0)
+      $display("BENCH FAIL a check never ran");
+    else if (bad != 0) begin
+      if (shown > SHOWN)
+        $display("%0d more mismatches not shown", shown - SHOWN);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+endmodule
