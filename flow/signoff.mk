@@ -1,4 +1,5 @@
 SIGNOFF_OUT := build/signoff
+SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: signoff-tile signoff-top own-checks
 
@@ -14,7 +15,7 @@ define signoff_level
 	  echo "$(1): a signoff run of the same content passed before, $(SIGNOFF_OUT)/$(1)/report.json"; \
 	else \
 	  set -o pipefail; rm -f $(SIGNOFF_OUT)/$(1).passed; \
-	  signoff run signoff/$(1).toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/$(1) | tee $(SIGNOFF_OUT)/$(1).log; \
+	  signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/$(1) | tee $(SIGNOFF_OUT)/$(1).log; \
 	  if tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "^SIGNOFF PASS"; then cp $(SIGNOFF_OUT)/$(1).inputs $(SIGNOFF_OUT)/$(1).passed; fi; \
 	fi
 endef
