@@ -7,6 +7,11 @@ module sdm_tile_tb;
   localparam int START = RESET_CYCLES + 2;
   localparam int HISTORY = 64;
 
+  // each block: symbol pairs through bank 0 and bank 1, then the same words loaded into both banks, then free traffic
+  localparam int BLOCK = 100;
+  localparam int PAIRS_END = 64;
+  localparam int LOADS_END = 80;
+
   // mismatches printed, and mismatches after which the run stops
   localparam int SHOWN = 16;
   localparam int STOP_AFTER = 32;
@@ -16,6 +21,15 @@ module sdm_tile_tb;
   localparam int DECISION_OFFSET = 7;
   localparam int LLR_OFFSET = 13;
   localparam int CHAIN_OFFSET = 26;
+
+  typedef struct packed {
+    logic valid;
+    logic [1:0] class_code;
+    logic bank;
+    logic acc;
+    logic second;
+    logic [31:0] data;
+  } symbol_t;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -83,16 +97,18 @@ module sdm_tile_tb;
   int unsigned shown = 0;
   int unsigned bad = 0;
   int unsigned chain_checks = 0;
-  int unsigned output_checks = 0;
+  int unsigned idle_checks = 0;
+  int unsigned bank_checks = 0;
   int unsigned load_checks = 0;
   bit done = 1'b0;
 
-  // inputs of each cycle, kept for the checks that follow them
-  logic history_valid [HISTORY];
-  logic history_acc [HISTORY];
-  logic [193:0] history_sums [HISTORY];
-  logic history_load [HISTORY];
-  logic [40:0] history_word [HISTORY];
+  // symbols by their cycle, and the inputs and outputs of each cycle
+  symbol_t symbols [HISTORY];
+  logic [193:0] sums_in [HISTORY];
+  logic load_valid [HISTORY];
+  logic [40:0] load_word [HISTORY];
+  logic [11:0] decisions [HISTORY];
+  logic [71:0] llrs [HISTORY];
 
   // clock
   initial begin
@@ -123,9 +139,20 @@ module sdm_tile_tb;
     return value[193:0];
   endfunction
 
+  // the entry of a class and polarization, or a scale word with any low address bits
+  function automatic logic [3:0] random_address();
+    if ($urandom_range(3) == 0)
+      return {1'b1, 3'($urandom_range(7))};
+    return {1'b0, 3'($urandom_range(7))};
+  endfunction
+
   initial begin
-    int slot;
+    int phase;
     int symbol;
+    int slot;
+    symbol_t next;
+    logic [3:0] address;
+    logic [35:0] word;
     logic [193:0] sums_out;
 
     void'($value$plusargs("tile=%d", tile));
@@ -142,62 +169,116 @@ module sdm_tile_tb;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       slot = cycle % HISTORY;
+      decisions[slot] = dec_data;
+      llrs[slot] = llr_data;
 
       // a symbol that is not measured adds nothing to the partial sums
       symbol = cycle - CHAIN_OFFSET + tile;
       sums_out = {ps_out_sum_y2, ps_out_sum_d2, ps_out_sum_p2, ps_out_sum_a2, ps_out_sum_a};
-      if (symbol >= START && !history_acc[(symbol + CONTROL_OFFSET) % HISTORY]) begin
+      if (symbol >= START && !(symbols[symbol % HISTORY].valid && symbols[symbol % HISTORY].acc)) begin
         chain_checks++;
-        if (sums_out !== history_sums[(cycle - 1) % HISTORY])
-          mismatch(cycle, $sformatf("ps_out of unmeasured symbol %0d", symbol), history_sums[(cycle - 1) % HISTORY], sums_out);
+        if (sums_out !== sums_in[(cycle - 1) % HISTORY])
+          mismatch(cycle, $sformatf("ps_out of unmeasured symbol %0d", symbol), sums_in[(cycle - 1) % HISTORY], sums_out);
       end
 
-      // decisions and llrs are zero for a cycle without a symbol
+      // decisions and llrs are zero for a cycle without a symbol, and equal for a symbol repeated through the other bank
       symbol = cycle - DECISION_OFFSET;
-      if (symbol >= START && !history_valid[(symbol + CONTROL_OFFSET) % HISTORY]) begin
-        output_checks++;
+      if (symbol >= START && !symbols[symbol % HISTORY].valid) begin
+        idle_checks++;
         if (dec_data !== '0)
           mismatch(cycle, $sformatf("dec_data without symbol %0d", symbol), '0, 194'(dec_data));
       end
+      if (symbol >= START && symbols[symbol % HISTORY].second) begin
+        bank_checks++;
+        if (dec_data !== decisions[(cycle - 1) % HISTORY])
+          mismatch(cycle, $sformatf("dec_data of symbol %0d through bank 1", symbol), 194'(decisions[(cycle - 1) % HISTORY]),
+                   194'(dec_data));
+      end
       symbol = cycle - LLR_OFFSET;
-      if (symbol >= START && !history_valid[(symbol + CONTROL_OFFSET) % HISTORY]) begin
-        output_checks++;
+      if (symbol >= START && !symbols[symbol % HISTORY].valid) begin
+        idle_checks++;
         if (llr_data !== '0)
           mismatch(cycle, $sformatf("llr_data without symbol %0d", symbol), '0, 194'(llr_data));
+      end
+      if (symbol >= START && symbols[symbol % HISTORY].second) begin
+        bank_checks++;
+        if (llr_data !== llrs[(cycle - 1) % HISTORY])
+          mismatch(cycle, $sformatf("llr_data of symbol %0d through bank 1", symbol), 194'(llrs[(cycle - 1) % HISTORY]),
+                   194'(llr_data));
       end
 
       // a load word is in the tile's load register one cycle after it arrives
       if (cycle > START) begin
         load_checks++;
-        if (ld_out_valid !== history_load[(cycle - 1) % HISTORY])
-          mismatch(cycle, "ld_out_valid", 194'(history_load[(cycle - 1) % HISTORY]), 194'(ld_out_valid));
-        else if (ld_out_valid && {ld_out_addr, ld_out_data} !== history_word[(cycle - 1) % HISTORY])
-          mismatch(cycle, "ld_out word", 194'(history_word[(cycle - 1) % HISTORY]), 194'({ld_out_addr, ld_out_data}));
+        if (ld_out_valid !== load_valid[(cycle - 1) % HISTORY])
+          mismatch(cycle, "ld_out_valid", 194'(load_valid[(cycle - 1) % HISTORY]), 194'(ld_out_valid));
+        else if (ld_out_valid && {ld_out_addr, ld_out_data} !== load_word[(cycle - 1) % HISTORY])
+          mismatch(cycle, "ld_out word", 194'(load_word[(cycle - 1) % HISTORY]), 194'({ld_out_addr, ld_out_data}));
       end
       if (bad >= STOP_AFTER)
         break;
 
-      // symbols, their broadcast two cycles later, partial sums and load words into the inactive bank
+      // next symbol: a pair through bank 0 and bank 1, or free traffic on bank 0; none before the reset has ended
+      phase = (cycle - START) % BLOCK;
+      next.data = $urandom();
+      next.acc = $urandom_range(1);
+      next.bank = 1'b0;
+      next.second = 1'b0;
+      if (cycle < START) begin
+        next.valid = 1'b0;
+        next.class_code = 2'($urandom_range(3));
+      end else if (phase < PAIRS_END && phase % 2 == 1) begin
+        next = symbols[(cycle - 1) % HISTORY];
+        next.bank = 1'b1;
+        next.acc = $urandom_range(1);
+        next.second = 1'b1;
+      end else if (phase < PAIRS_END) begin
+        next.valid = 1'b1;
+        next.class_code = 2'($urandom_range(3));
+      end else begin
+        next.valid = $urandom_range(3) != 0;
+        next.class_code = 2'($urandom_range(3));
+      end
+      symbols[slot] = next;
+      sym_data = next.data;
+      if (cycle >= CONTROL_OFFSET) begin
+        ctl_valid = symbols[(cycle - CONTROL_OFFSET) % HISTORY].valid;
+        ctl_class = symbols[(cycle - CONTROL_OFFSET) % HISTORY].class_code;
+        ctl_bank = symbols[(cycle - CONTROL_OFFSET) % HISTORY].bank;
+        ctl_acc = ctl_valid && symbols[(cycle - CONTROL_OFFSET) % HISTORY].acc;
+      end
+
+      // load words: bank 1 entries while in reset, then the same word into bank 0 and bank 1 between the pairs
       rst_n = cycle >= RESET_CYCLES;
-      sym_data = $urandom();
-      ctl_valid = cycle >= START && ($urandom_range(3) != 0);
-      ctl_class = 2'($urandom_range(3));
-      ctl_bank = 1'b0;
-      ctl_acc = ctl_valid && $urandom_range(1);
+      word = {4'($urandom()), 32'($urandom())};
+      if (cycle < START) begin
+        ld_in_valid = cycle < RESET_CYCLES && $urandom_range(1) == 1;
+        ld_in_addr = {2'b10, 3'($urandom_range(7))};
+        ld_in_data = word;
+      end else if (phase >= PAIRS_END && phase < LOADS_END && phase % 2 == 0) begin
+        address = random_address();
+        ld_in_valid = 1'b1;
+        ld_in_addr = {1'b0, address};
+        ld_in_data = word;
+      end else if (phase >= PAIRS_END && phase < LOADS_END) begin
+        ld_in_valid = 1'b1;
+        ld_in_addr = {1'b1, load_word[(cycle - 1) % HISTORY][39:36]};
+        ld_in_data = load_word[(cycle - 1) % HISTORY][35:0];
+      end else begin
+        ld_in_valid = 1'b0;
+        ld_in_addr = 5'($urandom());
+        ld_in_data = word;
+      end
       {ps_in_sum_y2, ps_in_sum_d2, ps_in_sum_p2, ps_in_sum_a2, ps_in_sum_a} = random_sums();
-      ld_in_valid = cycle >= START && ($urandom_range(9) == 0);
-      ld_in_addr = $urandom_range(8) == 8 ? 5'b11000 : {2'b10, 3'($urandom_range(7))};
-      ld_in_data = {4'($urandom()), 32'($urandom())};
-      history_valid[slot] = ctl_valid;
-      history_acc[slot] = ctl_acc;
-      history_sums[slot] = {ps_in_sum_y2, ps_in_sum_d2, ps_in_sum_p2, ps_in_sum_a2, ps_in_sum_a};
-      history_load[slot] = ld_in_valid;
-      history_word[slot] = {ld_in_addr, ld_in_data};
+      sums_in[slot] = {ps_in_sum_y2, ps_in_sum_d2, ps_in_sum_p2, ps_in_sum_a2, ps_in_sum_a};
+      load_valid[slot] = ld_in_valid;
+      load_word[slot] = {ld_in_addr, ld_in_data};
     end
 
     done = 1'b1;
-    $display("checked: %0d chain words, %0d idle outputs, %0d load cycles", chain_checks, output_checks, load_checks);
-    if (chain_checks == 0 || output_checks == 0 || load_checks == 0)
+    $display("checked: %0d chain words, %0d idle outputs, %0d outputs through both banks, %0d load cycles",
+             chain_checks, idle_checks, bank_checks, load_checks);
+    if (chain_checks == 0 || idle_checks == 0 || bank_checks == 0 || load_checks == 0)
       $display("BENCH FAIL a check never ran");
     else if (bad != 0) begin
       if (shown > SHOWN)
