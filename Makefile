@@ -20,6 +20,7 @@ all: tile-place top-place
 help:
 	@echo "make test       CI checks (lock, design, bench, mutants, tile placement, early, floorplan)"
 	@echo "make cases      stimulus and expected outputs from the reference model"
+	@echo "make tile-bench the bench of the tile alone, with the runs that its signoff configuration lists"
 	@echo "make tile-place tile through placement; make top-place likewise"
 	@echo "make signoff    every level from a clean checkout to GDS, then signoff, the own checks and the hand-off"
 	@echo "make handoff    views of both levels for the chip team from the signed-off databases, in build/handoff"
