@@ -9,6 +9,7 @@ THREADS ?= 8
 all: tile-place top-place
 
 -include tb/bench.mk
+-include flow/tile_bench.mk
 -include flow/tile.mk
 -include flow/top.mk
 -include flow/signoff.mk
