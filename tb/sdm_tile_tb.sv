@@ -132,6 +132,22 @@ module sdm_tile_tb;
     bad++;
   endfunction
 
+  function automatic void check_output(int cycle, int offset, string name, logic [71:0] value, logic [71:0] previous);
+    int symbol = cycle - offset;
+    if (symbol < START)
+      return;
+    if (!symbols[symbol % HISTORY].valid) begin
+      idle_checks++;
+      if (value !== '0)
+        mismatch(cycle, $sformatf("%s without symbol %0d", name, symbol), '0, 194'(value));
+    end
+    if (symbols[symbol % HISTORY].second) begin
+      bank_checks++;
+      if (value !== previous)
+        mismatch(cycle, $sformatf("%s of symbol %0d through bank 1", name, symbol), 194'(previous), 194'(value));
+    end
+  endfunction
+
   function automatic logic [193:0] random_sums();
     logic [223:0] value;
     for (int i = 0; i < 7; i++)
@@ -182,30 +198,8 @@ module sdm_tile_tb;
       end
 
       // decisions and llrs are zero for a cycle without a symbol, and equal for a symbol repeated through the other bank
-      symbol = cycle - DECISION_OFFSET;
-      if (symbol >= START && !symbols[symbol % HISTORY].valid) begin
-        idle_checks++;
-        if (dec_data !== '0)
-          mismatch(cycle, $sformatf("dec_data without symbol %0d", symbol), '0, 194'(dec_data));
-      end
-      if (symbol >= START && symbols[symbol % HISTORY].second) begin
-        bank_checks++;
-        if (dec_data !== decisions[(cycle - 1) % HISTORY])
-          mismatch(cycle, $sformatf("dec_data of symbol %0d through bank 1", symbol), 194'(decisions[(cycle - 1) % HISTORY]),
-                   194'(dec_data));
-      end
-      symbol = cycle - LLR_OFFSET;
-      if (symbol >= START && !symbols[symbol % HISTORY].valid) begin
-        idle_checks++;
-        if (llr_data !== '0)
-          mismatch(cycle, $sformatf("llr_data without symbol %0d", symbol), '0, 194'(llr_data));
-      end
-      if (symbol >= START && symbols[symbol % HISTORY].second) begin
-        bank_checks++;
-        if (llr_data !== llrs[(cycle - 1) % HISTORY])
-          mismatch(cycle, $sformatf("llr_data of symbol %0d through bank 1", symbol), 194'(llrs[(cycle - 1) % HISTORY]),
-                   194'(llr_data));
-      end
+      check_output(cycle, DECISION_OFFSET, "dec_data", 72'(dec_data), 72'(decisions[(cycle - 1) % HISTORY]));
+      check_output(cycle, LLR_OFFSET, "llr_data", llr_data, llrs[(cycle - 1) % HISTORY]);
 
       // a load word is in the tile's load register one cycle after it arrives
       if (cycle > START) begin
