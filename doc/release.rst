@@ -1,13 +1,22 @@
 Release notes
 =============
 
-This is release 1.0 of Sinopia-SDM. It hands the block ``sinopia_sdm`` and
-its tile ``sdm_tile`` to chip integration, made from the clean ``make
-signoff`` run that signed both levels off (run record "Clean make signoff":
-the tile's databases and signoff run at commit 9ec930f, the top's
-databases, signoff run, own checks and hand-off at commit d8b6b67). The
-design is that of commit d8b6b67; its RTL is the one frozen at commit
+This is release 1.0.1 of Sinopia-SDM. It hands the block ``sinopia_sdm`` and
+its tile ``sdm_tile`` to chip integration. Its design and databases are
+those of release 1.0, made by the clean ``make signoff`` run that signed
+both levels off (run record "Clean make signoff": the tile's databases and
+signoff run at commit 9ec930f, the top's databases, signoff run, own checks
+and hand-off at commit d8b6b67). The RTL is the one frozen at commit
 96c680f.
+
+Release 1.0.1 is commit 642031f. Against release 1.0 it adds a bench of the
+tile alone, which the tile's signoff run and CI run beside the block's bench,
+and corrects the hand-off: each SPEF is delivered with an empty ``*DATE``
+line, so that a hand-off rebuilt from the same databases repeats every
+sha256, and the Integration document states the kit's single RC set and
+each level's power breakdown. Its hand-off comes from a rebuild of both
+levels from an empty build folder, whose databases equal release 1.0's
+byte for byte (run record "Rebuild from an empty build folder").
 
 Contents
 --------

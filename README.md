@@ -14,27 +14,25 @@ The design is built on ASAP7 as two levels: `sdm_tile`, a hard macro placed 16
 times in one column, and `sinopia_sdm`, the top with the control section, its
 two 64x64 SRAMs and the clock and broadcast distribution.
 
-![routed tile](runs/sdm_tile_eco_route.png)
+<img src="runs/sinopia_sdm_clean_control.png" width="480" alt="routed top, control section and tile 0">
 
-The routed tile (147.96 x 73.98 um) with its hand-built clock tree, port
-buffers and timing ECO.
-
-![routed top, control section and tile 0](runs/sinopia_sdm_clean_control.png)
-
-The routed top's control section (161.08 um wide) with tile 0 above it,
-from the clean run that signed the design off (commit d8b6b67); the whole
-column is in `runs/sinopia_sdm_clean_route.png`.
+The routed top's control section (161.08 um wide) with tile 0 above it, from
+the run that signed the design off (commit d8b6b67). The whole column and the
+routed tile are pictured in `runs/`.
 
 ## Status
 
 The design is signed off. One `make signoff` from a clean checkout gave
 SIGNOFF PASS at both levels, with the die-area goals met, and every own
-check passing (run record "Clean make signoff"). That run was carried
-across sessions on its content hashes in one build folder: the tile's
-stages and its signoff run were built at commits 3ee8e93 to 9ec930f and
-reused unchanged by the last clone, commit d8b6b67, which built the top
-from placement to GDS, ran its signoff run and the own checks, and made
-the hand-off. Release 1.0 is that design (section Release 1.0).
+check passing (run record "Clean make signoff"). That run was made by
+clones of successive commits working on one build folder, each resuming
+from the stages and signoff runs whose inputs were unchanged by content
+hash: the tile's stages and its signoff run were built by clones of
+commits 3ee8e93 to 9ec930f and reused unchanged by the clone of commit
+d8b6b67, which built the top from placement to GDS, ran its signoff run
+and the own checks, and made the hand-off. Release 1.0 is that design, and
+release 1.0.1 is the same design with added tests and corrected hand-off
+notes (section Releases).
 
 The figures below are from that run: the tile's databases with its signoff
 run at 9ec930f, the top's databases, signoff run and own checks at
@@ -58,7 +56,7 @@ d8b6b67. The pass-by-pass history is in the run table ("Runs").
 | CANDIDATES | planned 6, accepted 4 to 8 | 4, the value nearest the size estimate | run record "Tile size and CANDIDATES" |
 | Static IR drop | 3% per rail, 1.5% a level, each SRAM at 3 mW | tile 0.49% on VDD, 0.78% on VSS; top 0.88% on VDD, 0.74% on VSS (each SRAM counted at 8.84 mW) | clean run |
 | Power | none | 332.8 mW for the block, 19.2 mW a tile (signoff) | clean run |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.56% and 98.87%; 29 of 30, 18 of 20 | signoff, both levels; run record "Bench, coverage and mutants" |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile: 99.12% and 98.25%; 29 of 30, 20 of 20 with the bench of the tile alone (28 and 16 by the block's bench alone, which is what a release run counts); top: 99.56% and 98.87%; 29 of 30, 18 of 20 | each level's own signoff run: tile at 642031f (rebuild), top at d8b6b67 (clean run); run record "Bench, coverage and mutants" |
 | Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27 checks; `--release` 28), top PASS (29 checks; `--release` 30) | run records "Clean make signoff" and "Release runs" |
 
 ### Open items
@@ -72,16 +70,32 @@ d8b6b67. The pass-by-pass history is in the run table ("Runs").
   that folder (run record "Rebuild from an empty build folder"). The run
   that signed the design off was carried across five clones on its content
   hashes (about ten hours of stages).
-- Mutants: three survivors that no port can show (see run record "Bench,
-  coverage and mutants") stay survivors because signoff's prover left them
-  undecided.
+- Mutants: four survivors that no port can show stay survivors because
+  signoff's prover left them undecided: one in the tile (31) and three in
+  the top (run record "Bench, coverage and mutants"). A release run counts
+  the block's bench alone, so there the tile shows the six survivors of
+  that bench, five of which the bench of the tile alone catches.
 - Figures through the SRAM pins rest on its typical-only timing view and are
   estimates. Signoff counts each SRAM at its Liberty view's 5.84 mW plus the
   3 mW of the limits file, more than the 3 mW of the specification.
 - The block's own views (`make handoff`) are measured against flat timing
   and held to no figure (Integration, section Timing views).
 
-## Release 1.0
+## Releases
+
+### Release 1.0.1
+
+Release 1.0.1 is commit 642031f; commits after it change only this README,
+`doc/` and `runs/`. Its design, RTL and databases are those of release 1.0.
+It adds the bench of the tile alone (`make tile-bench`) to the tile's
+signoff run and to CI, and corrects the hand-off: each SPEF is delivered
+with an empty `*DATE` line, so that a hand-off rebuilt from the same
+databases repeats every sha256, and the integration notes state the kit's
+single RC set and each level's power breakdown.
+
+RELEASE_101_RUNS
+
+### Release 1.0
 
 Release 1.0 is the design at commit d8b6b67, the commit whose clean
 `make signoff` signed off both levels; commits after it change only this
@@ -105,10 +119,7 @@ signed-off databases (SIGNOFF PASS, tile 28 checks, top 30 checks; at each
 level all 14 figures equal to the recorded run's; run record "Release runs"),
 every own check, the floorplan and scan checks, and the hand-off (31 files), whose check of the block's Liberty against
 flat timing finds every port group within 9.5 ps (worst: `llr_valid` and
-`resp`, hold at SS; stated, not held to a figure). A rebuild from an
-empty build folder reproduced every database byte for byte up to the top's
-global route, and the tile's signoff figures; the rest of it has not been
-run (see Open items).
+`resp`, hold at SS; stated, not held to a figure).
 
 ## Use
 
