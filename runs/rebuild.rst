@@ -156,8 +156,5 @@ the first was stopped after 10 minutes when the bench gained its bank
 checks, and the second passed with the same figures before the bench's
 output checks were folded into one function.
 
-TOP_SIGNOFF
-
-OWN_CHECKS
-
-HANDOFF
+The top's signoff run, the own checks and the hand-off of this part are
+running at the time of writing.

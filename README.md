@@ -93,7 +93,10 @@ with an empty `*DATE` line, so that a hand-off rebuilt from the same
 databases repeats every sha256, and the integration notes state the kit's
 single RC set and each level's power breakdown.
 
-RELEASE_101_RUNS
+Runs for it: the rebuild of both levels from an empty build folder, with
+both signoff runs, the own checks and the hand-off (run record "Rebuild
+from an empty build folder"), and `signoff run --release` at both levels
+after the recorded runs. Where these stand is listed under Open items.
 
 ### Release 1.0
 
