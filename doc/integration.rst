@@ -132,7 +132,7 @@ The hand-off was made from these databases (sha256, first 12 digits):
    * - ``build/sdm_tile/views/sdm_tile.gds``
      - 52aadd4512a6
    * - ``build/sdm_tile/views/sdm_tile.spef``
-     - 33e950663d72
+     - 55abfba8013b
    * - ``build/sdm_tile/views/sdm_tile.v``
      - 6886323781c4
    * - ``build/sinopia_sdm/final.def``
@@ -146,7 +146,7 @@ The hand-off was made from these databases (sha256, first 12 digits):
    * - signoff run of ``sinopia_sdm``
      - PASS
    * - commit of the hand-off
-     - d8b6b67eb626
+     - 642031fedaa6
 
 .. end generated views
 

@@ -58,7 +58,7 @@ The hand-off was made from these databases (sha256, first 12 digits):
    * - ``build/sdm_tile/views/sdm_tile.gds``
      - 52aadd4512a6
    * - ``build/sdm_tile/views/sdm_tile.spef``
-     - 33e950663d72
+     - 55abfba8013b
    * - ``build/sdm_tile/views/sdm_tile.v``
      - 6886323781c4
    * - ``build/sinopia_sdm/final.def``
@@ -72,7 +72,7 @@ The hand-off was made from these databases (sha256, first 12 digits):
    * - signoff run of ``sinopia_sdm``
      - PASS
    * - commit of the hand-off
-     - d8b6b67eb626
+     - 642031fedaa6
 
 .. end generated views
 
@@ -123,28 +123,33 @@ Targets against the figures of the run (tile ``final.odb`` 59c7820e3b84, top ``f
 Release runs
 ------------
 
-``signoff run --release`` passed at both levels on the databases listed
-above, each in a folder of its own after the recorded run: ``sdm_tile``
-SIGNOFF PASS with 28 checks, ``sinopia_sdm`` SIGNOFF PASS with 30 checks
-(1 h 58 min at 12 jobs). At each level the record check found all 14
-figures equal to the recorded run's, and nothing was reported as not run
-(run record "Release runs").
+``signoff run --release`` applies the release bars after the recorded runs,
+each in a folder of its own. For release 1.0.1 the recorded runs are those
+of the rebuild from an empty build folder (tile SIGNOFF PASS with 27 checks,
+top SIGNOFF PASS with 29, every figure equal to release 1.0's), and its
+release run of ``sdm_tile`` gave SIGNOFF PASS with 28 checks (50 min at 4
+jobs), its record check finding all 14 figures equal to the recorded run's
+(run record "Release runs"). The top's release run had not ended when this
+was written. Its inputs equal those of release 1.0's top release run. At a release
+signoff counts the block's bench alone, so the tile's mutants check there
+gives 28 of 30 and 16 of 20, against 29 of 30 and 20 of 20 with the bench of
+the tile alone in the recorded run.
+
+Release 1.0's release runs, on the databases of the clean run, gave
+``sdm_tile`` SIGNOFF PASS with 28 checks and ``sinopia_sdm`` SIGNOFF PASS
+with 30 checks (1 h 58 min at 12 jobs).
 
 Open items
 ----------
 
-- ``make signoff`` from an empty build folder has not been run to its end:
-  a rebuild after the release reproduced every database byte for byte up to
-  the top's global route, and the tile's signoff run with the same figures;
-  the top's detailed route, final stage, signoff run, own checks and
-  hand-off were not run in it (run record "Rebuild from an empty build
-  folder"). The run that signed the design off was carried across sessions
-  on its content hashes, and its record lists the commit that built each
-  stage.
 - The SRAM has no layout and a typical timing view only, so its cells are
   empty in the GDS and its timing, power and IR drop figures are estimates.
   Signoff counts each SRAM at 8.84 mW (its view's 5.84 mW and the 3 mW of
   the limits file).
 - The block's own views are held to no figure against flat timing, and their
   agreement is stated in the Integration document, section Timing views.
-- Three mutants survive that no port shows (run record "Bench, coverage and mutants").
+- The top's ``signoff run --release`` for release 1.0.1 has not ended.
+- Four mutants survive that no port shows, one in the tile and three in the
+  top (run record "Bench, coverage and mutants").
+- The scan check's Verilator build is racy, and failed once in the rebuild
+  before it passed (run record "Rebuild from an empty build folder").

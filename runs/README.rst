@@ -270,16 +270,53 @@ typical-only timing view and are estimates.
      - 0
      - not run
      - 
+   * - top, same rebuild, detailed route to GDS (29685a5)
+     - rebuild
+     - final
+     - +34.7
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 
+   * - tile, same folder, signoff run with the bench of the tile alone (642031f)
+     - rebuild, verification
+     - signoff, PASS (27 checks)
+     - +0.49
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 6,972.5
+   * - tile, signoff run ``--release`` of release 1.0.1 (642031f)
+     - release
+     - signoff, PASS (28 checks)
+     - +0.49
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 6,972.5
+   * - top, same rebuild, signoff run and own checks (642031f)
+     - rebuild
+     - signoff, PASS (29 checks)
+     - +40.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,898.6
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
-top has been routed to GDS seven times, the first time through signoff's
+top has been routed to GDS eight times, the first time through signoff's
 checks with drc in a run of its own, the others through one whole run
-each; the sixth, in the clean make signoff, failed its run on slew, and
-the seventh, in the same make signoff with both fixes, passed. Slack
-figures of the routed rows are on extracted parasitics with propagated
-clocks. ``signoff.csv`` holds the figures of the last recorded signoff run
-of each level (both from the clean make signoff: the tile at 9ec930f, whose
-figures equal those of the tile signed off before, and the top at d8b6b67)
+each; the sixth, in the clean make signoff, failed its run on slew, the
+seventh, in the same make signoff with both fixes, passed, and the eighth,
+the rebuild from an empty build folder, repeated the seventh byte for byte.
+Slack figures of the routed rows are on extracted parasitics with
+propagated clocks. ``signoff.csv`` holds the figures of the last recorded
+signoff run of each level (both from the rebuild at 642031f, equal to those
+of the clean make signoff: the tile at 9ec930f and the top at d8b6b67)
 and is written by ``signoff run --record``.
 
 The placed tile, from ``build/sdm_tile/place.odb`` (cells, taps and the M5

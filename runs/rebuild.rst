@@ -156,5 +156,46 @@ the first was stopped after 10 minutes when the bench gained its bank
 checks, and the second passed with the same figures before the bench's
 output checks were folded into one function.
 
-The top's signoff run, the own checks and the hand-off of this part are
-running at the time of writing.
+The top's signoff run (``make signoff-top SIGNOFF_THREADS=12`` from the same
+clone, ``--record``, 21:12 to 22:47, drc 5,678 s of it) read the same 38
+inputs as the clean run's, file for file by sha256, and gave the same
+verdict and figures::
+
+  SIGNOFF PASS sinopia_sdm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: ... power_mw=332.78 period_ns=0.941 setup_slack_ns=0.040679 hold_slack_ns=0.006999 ...
+
+``runs/signoff.csv`` was again unchanged. The own checks ran beside it
+(``make -k own-checks``, 21:13 to 22:54). The four-state run, the flat
+timing, model timing, clock and cell checks passed, and their reports are
+byte-identical to the clean run's. The scan check failed to build:
+
+::
+
+  %Error: make -C build/scan_check/obj -f Vscan_tb_hier.mk  -j 4 ... hier_build exited with 2
+  Vsdm_tile___024root.h:5: error: unterminated #ifndef
+
+Verilator's hierarchical build ran the tile's verilation twice at once
+(``Vsdm_tile__hierMkArgs.f`` appears twice in its log), and one run cut the
+other's header short. The same double run shows in the log of the rebuild
+that followed, which passed, so the build is racy rather than broken. The
+scan check was rebuilt from nothing (its binary removed, 22:55 to 23:00)
+and passed at both levels (``SCAN PASS sdm_tile``, ``SCAN PASS
+sinopia_sdm``, 8 chains each), with a report byte-identical to the clean
+run's. The race stays listed as a weakness of the scan check's build.
+
+The hand-off (``make -j3 handoff``, 22:56 to 23:19) wrote 31 files. 25 of
+them are byte-identical to release 1.0's hand-off, as are its pin, SDC and
+model-check reports (every port group of the block's Liberty within 9.5 ps
+of flat timing). The other six are the SPEF files, which release 1.0.1
+delivers with an empty ``*DATE`` line: the tile's three are one file
+(sha256 d165db8af277) and the top's three another (fa031188d2de), and the
+clean run's signoff SPEF files, extracted on other days, give the same
+bytes through the same copy step. A hand-off rebuilt from these databases
+therefore repeats every sha256. ``make handoff-doc`` then rewrote the
+generated tables of the Integration document and the release notes, in
+which only the commit and the digest of the tile's final-stage SPEF
+(``views/sdm_tile.spef``, a source that keeps its date) changed.
+
+The loop of ``make signoff`` itself was not run again over this folder:
+its parts were run by their own targets, as above, so that they could run
+side by side.

@@ -90,3 +90,33 @@ rebuilt one), ``antenna`` (ASAP7 has no antenna rules), ``faults`` (no
 planted fault is listed). The drc check, as in the recorded run, ran the
 deck on a drawn sample of 439 of the die's 2,193 windows with the default
 seed; no other seed was run.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 (commit 642031f) has the databases of release 1.0, rebuilt
+from an empty build folder (run record "Rebuild from an empty build
+folder"), and adds the bench of the tile alone to the tile's signoff
+configuration. Its release runs follow that folder's recorded runs.
+
+The tile's release run, from a clone of 642031f with ``-j 4``, 21:12 to
+22:02 on 2026-12-27 (50 min, beside the top's signoff run and the own
+checks)::
+
+  PASS  coverage     3 of 3 items passed, 1948 s
+  PASS  bench        11 of 11 items passed, 2242 s
+  PASS  drc          3 of 3 items passed, 2882 s
+  PASS  mutants      2 of 2 items passed, 3026 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+All 14 figures equal the recorded run's, and nothing is listed as not run.
+At a release signoff counts the block's bench alone, so the mutants check
+gives 28 of 30 and 16 of 20 and names the six survivors of that bench, five
+of which the tile bench catches in the recorded run (run record "Bench,
+coverage and mutants").
+
+The top's release run started at 23:01 from the same clone with ``-j 12``,
+after the top's recorded run. It had not ended when this was written. The
+top's inputs as signoff lists them, 38 files with their sha256, equal those
+of release 1.0's top release run above, which passed with 30 checks.

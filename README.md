@@ -57,19 +57,17 @@ d8b6b67. The pass-by-pass history is in the run table ("Runs").
 | Static IR drop | 3% per rail, 1.5% a level, each SRAM at 3 mW | tile 0.49% on VDD, 0.78% on VSS; top 0.88% on VDD, 0.74% on VSS (each SRAM counted at 8.84 mW) | clean run |
 | Power | none | 332.8 mW for the block, 19.2 mW a tile (signoff) | clean run |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile: 99.12% and 98.25%; 29 of 30, 20 of 20 with the bench of the tile alone (28 and 16 by the block's bench alone, which is what a release run counts); top: 99.56% and 98.87%; 29 of 30, 18 of 20 | each level's own signoff run: tile at 642031f (rebuild), top at d8b6b67 (clean run); run record "Bench, coverage and mutants" |
-| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27 checks; `--release` 28), top PASS (29 checks; `--release` 30) | run records "Clean make signoff" and "Release runs" |
+| Sign-off | SIGNOFF PASS at each level from one clean `make signoff` | tile PASS (27 checks; `--release` 28), top PASS (29 checks; `--release` 30); the same again in the rebuild from an empty build folder for release 1.0.1 | run records "Clean make signoff", "Rebuild from an empty build folder" and "Release runs" |
 
 ### Open items
 
-- `make signoff` on the release commit from a clean checkout and an empty
-  build folder has not been run to its end. Started again after the
-  release, it rebuilt the tile and its signoff run (SIGNOFF PASS, 27
-  checks, same figures) and the top up to global route, every database
-  identical byte for byte to the signed-off one; the top's detailed route,
-  final stage, signoff run, own checks and hand-off have not been run from
-  that folder (run record "Rebuild from an empty build folder"). The run
-  that signed the design off was carried across five clones on its content
-  hashes (about ten hours of stages).
+- The top's `signoff run --release` for release 1.0.1 has not ended. Its
+  inputs, 38 files by sha256, equal those of release 1.0's top release run,
+  which passed with 30 checks (run record "Release runs").
+- The scan check's Verilator build is racy: in the rebuild for release
+  1.0.1 its hierarchical build verilated the tile twice at once and failed
+  on a header cut short; rebuilt from nothing, it passed (run record
+  "Rebuild from an empty build folder").
 - Mutants: four survivors that no port can show stay survivors because
   signoff's prover left them undecided: one in the tile (31) and three in
   the top (run record "Bench, coverage and mutants"). A release run counts
@@ -93,10 +91,18 @@ with an empty `*DATE` line, so that a hand-off rebuilt from the same
 databases repeats every sha256, and the integration notes state the kit's
 single RC set and each level's power breakdown.
 
-Runs for it: the rebuild of both levels from an empty build folder, with
-both signoff runs, the own checks and the hand-off (run record "Rebuild
-from an empty build folder"), and `signoff run --release` at both levels
-after the recorded runs. Where these stand is listed under Open items.
+Runs for it (run records "Rebuild from an empty build folder" and
+"Release runs"): `make signoff` from an empty build folder, carried by
+clones of release 1.0 and of 642031f on that one folder, rebuilt every
+database of both levels byte for byte equal to release 1.0's. Its signoff
+runs with `--record` gave SIGNOFF PASS, tile 27 checks and top 29, with
+figures equal to release 1.0's, and every own check passed with the same
+reports. Its hand-off of 31 files equals release 1.0's byte for byte except
+the six SPEF files, now written without a date, so that a rebuilt hand-off
+repeats every sha256. `signoff run --release` after the recorded runs:
+tile SIGNOFF PASS, 28 checks, all 14 figures equal to the recorded run's;
+the top's release run had not ended when this was written (see Open
+items).
 
 ### Release 1.0
 
