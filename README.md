@@ -36,7 +36,9 @@ notes (section Releases).
 
 The figures below are from that run: the tile's databases with its signoff
 run at 9ec930f, the top's databases, signoff run and own checks at
-d8b6b67. The pass-by-pass history is in the run table ("Runs").
+d8b6b67. The rebuild from an empty build folder for release 1.0.1 gave the
+same databases and figures. The pass-by-pass history is in the run table
+("Runs").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -104,11 +106,14 @@ tile SIGNOFF PASS, 28 checks, all 14 figures equal to the recorded run's;
 the top's release run had not ended when this was written (see Open
 items).
 
+To rebuild it: check out the commit, link `build/` to an empty folder, run
+`make signoff`, then `make handoff-doc`, as for release 1.0.
+
 ### Release 1.0
 
 Release 1.0 is the design at commit d8b6b67, the commit whose clean
-`make signoff` signed off both levels; commits after it change only this
-README, `doc/` and `runs/`. Its RTL is the one frozen at commit 96c680f.
+`make signoff` signed off both levels; the commits that follow it up to
+release 1.0.1 change only this README, `doc/` and `runs/`. Its RTL is the one frozen at commit 96c680f.
 It hands the chip team, from `make handoff` on that run's databases, the
 tile as a hard macro and the block as a whole: LEF, GDS, netlist, SPEF and
 Liberty at SS, TT and FF, and standalone SDC of both modes at each corner,
