@@ -3,7 +3,7 @@ Rebuild from an empty build folder
 
 After release 1.0, ``make signoff`` was started on the release design from
 a clean checkout (a clone of commit 016d7f9, whose design is that of commit
-d8b6b67; later commits change only README, ``doc/`` and ``runs/``) with
+d8b6b67, with only README, ``doc/`` and ``runs/`` changed since) with
 ``build/`` linked to a new, empty folder and an empty HOME, to show that the
 committed files rebuild the signed-off databases. It ran in two parts on
 the same folder: up to the top's global route from that clone, then from
