@@ -144,9 +144,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench, coverage and mutants (beside the tile's placement), the tile through placement, the floorplan and scan check, and `signoff --early` on both levels; 2,256 s on a clean clone of commit fb2fc0a (empty HOME, run beside the hand-off), with the top placed on the early views and held to the floorplan check |
+| `make test` | the CI checks (`.ci/run`): model tests, signoff lock, design, bench, coverage and mutants (beside the tile's placement), the bench of the tile alone, the tile through placement, the floorplan and scan check, and `signoff --early` on both levels; 2,424 s on a clean clone of commit a8dc53e (empty HOME, at low priority beside the top's release run and the hand-off), with the top placed on the early views and held to the floorplan check |
 | `make cases` | stimulus and expected outputs of every bench run, from the reference model |
 | `make bench` | the bench on the RTL with Verilator, outside signoff |
+| `make tile-bench` | the bench of the tile alone at the tile's pins, with the runs that the tile's signoff configuration lists |
 | `make tile-place`, `make top-place` | each level through placement; every stage saves a database under `build/` |
 | `make tile-check` | the tile's floorplan and scan targets on its placed database |
 | `make tile-droute`, `tile-eco`, `tile-timing-eco`, `tile-final`, `tile-views`, `tile-gds` | the tile's detailed route, port buffers, timing ECO, extraction, hand-off views (under `build/sdm_tile/views`) and GDS |
