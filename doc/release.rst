@@ -127,10 +127,11 @@ Release runs
 each in a folder of its own. For release 1.0.1 the recorded runs are those
 of the rebuild from an empty build folder (tile SIGNOFF PASS with 27 checks,
 top SIGNOFF PASS with 29, every figure equal to release 1.0's), and its
-release run of ``sdm_tile`` gave SIGNOFF PASS with 28 checks (50 min at 4
-jobs), its record check finding all 14 figures equal to the recorded run's
-(run record "Release runs"). The top's release run had not ended when this
-was written. Its inputs equal those of release 1.0's top release run. At a release
+release runs gave ``sdm_tile`` SIGNOFF PASS with 28 checks (50 min at 4
+jobs) and ``sinopia_sdm`` SIGNOFF PASS with 30 checks (1 h 21 min at 12
+jobs). At each level the record check found all 14 figures equal to the
+recorded run's, and nothing was reported as not run (run record "Release
+runs"). At a release
 signoff counts the block's bench alone, so the tile's mutants check there
 gives 28 of 30 and 16 of 20, against 29 of 30 and 20 of 20 with the bench of
 the tile alone in the recorded run.
@@ -148,7 +149,6 @@ Open items
   the limits file).
 - The block's own views are held to no figure against flat timing, and their
   agreement is stated in the Integration document, section Timing views.
-- The top's ``signoff run --release`` for release 1.0.1 has not ended.
 - Four mutants survive that no port shows, one in the tile and three in the
   top (run record "Bench, coverage and mutants").
 - The scan check's Verilator build is racy, and failed once in the rebuild

@@ -306,6 +306,15 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 3,898.6
+   * - top, signoff run ``--release`` of release 1.0.1 (642031f)
+     - release
+     - signoff, PASS (30 checks)
+     - +40.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,898.6
 
 The tile has been routed to GDS and through whole ``signoff run``\ s; the
 top has been routed to GDS eight times, the first time through signoff's

@@ -116,7 +116,21 @@ gives 28 of 30 and 16 of 20 and names the six survivors of that bench, five
 of which the tile bench catches in the recorded run (run record "Bench,
 coverage and mutants").
 
-The top's release run started at 23:01 from the same clone with ``-j 12``,
-after the top's recorded run. It had not ended when this was written. The
-top's inputs as signoff lists them, 38 files with their sha256, equal those
-of release 1.0's top release run above, which passed with 30 checks.
+The top's release run, from the same clone with ``-j 12``, after the top's
+recorded run, 23:01 to 00:22 (1 h 21 min, drc 4,851 s of it; CI and the
+hand-off ran beside it for the first half hour)::
+
+  PASS  mutants      2 of 2 items passed, 1162 s
+  PASS  lvs          7 of 7 items passed, 1397 s
+  PASS  drc          3 of 3 items passed, 4851 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS sinopia_sdm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+All 14 figures equal the recorded run's, nothing is listed as not run, and
+the mutants check names the same three survivors (16, 92 and 96). Its
+inputs as signoff lists them, 38 files with their sha256, equal those of
+release 1.0's top release run above. The drc check ran the deck on the
+default sample of 439 of the die's 2,193 windows; no other seed was run.

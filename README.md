@@ -63,9 +63,6 @@ same databases and figures. The pass-by-pass history is in the run table
 
 ### Open items
 
-- The top's `signoff run --release` for release 1.0.1 has not ended. Its
-  inputs, 38 files by sha256, equal those of release 1.0's top release run,
-  which passed with 30 checks (run record "Release runs").
 - The scan check's Verilator build is racy: in the rebuild for release
   1.0.1 its hierarchical build verilated the tile twice at once and failed
   on a header cut short; rebuilt from nothing, it passed (run record
@@ -102,9 +99,8 @@ figures equal to release 1.0's, and every own check passed with the same
 reports. Its hand-off of 31 files equals release 1.0's byte for byte except
 the six SPEF files, now written without a date, so that a rebuilt hand-off
 repeats every sha256. `signoff run --release` after the recorded runs:
-tile SIGNOFF PASS, 28 checks, all 14 figures equal to the recorded run's;
-the top's release run had not ended when this was written (see Open
-items).
+tile SIGNOFF PASS, 28 checks, and top SIGNOFF PASS, 30 checks, each with
+all 14 figures equal to the recorded run's.
 
 To rebuild it: check out the commit, link `build/` to an empty folder, run
 `make signoff`, then `make handoff-doc`, as for release 1.0.
