@@ -117,8 +117,8 @@ of which the tile bench catches in the recorded run (run record "Bench,
 coverage and mutants").
 
 The top's release run, from the same clone with ``-j 12``, after the top's
-recorded run, 23:01 to 00:22 (1 h 21 min, drc 4,851 s of it; CI and the
-hand-off ran beside it for the first half hour)::
+recorded run, 23:01 to 00:22 (1 h 21 min, drc 4,851 s of it; the hand-off
+ran beside it for its first 18 minutes and CI for its first 41)::
 
   PASS  mutants      2 of 2 items passed, 1162 s
   PASS  lvs          7 of 7 items passed, 1397 s
