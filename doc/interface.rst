@@ -248,7 +248,7 @@ the first symbol cycle with slot 0 in cycle n + 64 or later. Staged values
 written after the ``APPLY`` wait for the next one. A later ``APPLY`` before the
 commit replaces the earlier one, and the commit then counts from the later
 one. ``APPLY`` cancels any estimation in progress, including a pending
-estimator commit.
+estimator commit or restart.
 
 After reset both banks of every tile and the registers in force hold the
 reset values in the table above, bank 0 is active, and the staged copies hold
@@ -311,20 +311,24 @@ Ordering cases
      - The read returns the value in force, which a write does not change until ``APPLY`` commits
    * - Write during traffic
      - Only the staged copy changes. Symbols are unaffected
-   * - ``APPLY`` while an estimate or estimator commit is pending
-     - The estimate is discarded. The ``APPLY`` commit follows its own rule
+   * - ``APPLY`` while an estimate, an estimator commit or a restart is pending
+     - The estimate or restart is discarded, and ``STATUS`` bit 1 stays 0 until the ``APPLY`` commit. The ``APPLY`` commit follows its own rule
    * - Two ``APPLY`` before a commit
      - The second replaces the first
    * - Misaligned ``sym_sof`` during a window, the drain, the estimate or before the estimator commit
      - All of it is cancelled and the table in force stays. Measurement restarts at the first slot 0 at least 64 cycles later
+   * - Misaligned ``sym_sof`` in the cycle that would be the estimator commit
+     - The commit is cancelled, and measurement restarts as after any misaligned ``sym_sof``
+   * - Misaligned ``sym_sof`` in the cycle in which a restart would start a window
+     - The restart counts from this ``sym_sof``
    * - Misaligned ``sym_sof`` while an ``APPLY`` commit is pending
-     - The ``APPLY`` commit goes ahead on the realigned slots
+     - The ``APPLY`` commit goes ahead on the realigned slots. This holds in the commit cycle itself, where the commit starts its window if its values enable estimation, and no restart follows
    * - ``sym_sof`` in slot 0 (aligned)
      - No effect
    * - ``sym_sof`` in two consecutive symbol cycles
      - The second is misaligned
    * - A window ends while the estimator is busy
-     - Cannot happen. The next window starts only at the commit of the current estimate
+     - Cannot happen. The next window starts only at the commit of the current estimate, or after a cancel, which also stops the estimator and its table load
    * - SRAM read-modify-write of one slot in consecutive chain words
      - Cannot happen for measured words, because a slot recurs after 64 symbol cycles at the earliest, and every window starts at least 64 cycles after measurement last stopped, when the chain has drained. The accumulator therefore has no write-to-read bypass
    * - Table load and symbols in flight

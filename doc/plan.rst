@@ -186,12 +186,14 @@ Tile pins
      - 36
      - south, M5
      - Entry: gain [11:0], w1 [17:12], w3 [23:18], w5 [29:24],
-       w7 [35:30]. Scale word: scale [3:0]
+       w7 [35:30]. Scale word: scale [3:0]; ``ld_in_addr[2:0]`` and the
+       other data bits are ignored
    * - ``ld_out_*``
      - out
      - 1, 5, 36
      - north, M5
-     - Same x offsets as ``ld_in_*``
+     - Same x offsets as ``ld_in_*``. Address and data are free while
+       valid is 0
    * - ``scan_in``
      - in
      - 8
@@ -324,6 +326,14 @@ and valid leave reset together. With ``rst_n`` low in cycles R to E - 1:
      - R + 3 to E + 2
      - Valid bits, decision and LLR registers, both table banks,
        partial-sum registers, load-chain valid
+
+At its own pins, with its ``rst_n`` low in cycles R' to E' - 1 (R + 2 to
+E + 1 in the block), a tile ignores ``ctl_*`` and ``ld_in_*`` of cycles R' to
+E' and accepts them from E' + 1. ``dec_data``, ``llr_data`` and
+``ld_out_valid`` are 0 from R' + 2 until the outputs of the inputs accepted
+from E' + 1, and ``ps_out_*`` is 0 in R' + 2 to E' + 1. A load word in R'
+still leaves on ``ld_out_*`` in R' + 1, but the reset wins over its write into
+the tile's own table on the same edge.
 
 Every clock gate's enable is its function enable ORed with the local reset,
 so gated registers receive the edge that applies their synchronous reset.
@@ -672,8 +682,8 @@ buffers. They count from the mean clock arrival at the tile's flops.
        channel of at most 10 um. Leaves 663 ps, used by the partial-sum adder
    * - ``ps_out_*``, ``ld_out_*``
      -
-     - 600 ps
-     - Leaves 313 ps from the chain register to the pin
+     - 660 ps
+     - Leaves 253 ps from the chain register to the pin
    * - ``dec_data``
      -
      - 650 ps
@@ -685,7 +695,8 @@ buffers. They count from the mean clock arrival at the tile's flops.
    * - ``scan_in``, ``scan_out``
      - 2000 ps
      - 2000 ps
-     - Shift mode only (10 ns)
+     - Shift mode (10 ns). In functional mode 250 ps in and 660 ps out,
+       as the chains
 
 Input minimum delays are 0 ps. The chain budgets close only while the path
 from a chain register to its pin stays under 250 ps less the channel wire.
